@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. A second reading of the
+plan against the requirements added cases R2-1 to R2-6. Each row gives the
+failing case, its severity, what the design does about it and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Block addresses in 8-byte units put BC2, BC3 and BC5 blocks (16-byte
+       aligned) on the even banks only, capping them at 2.0 lines a cycle.
+     - high
+     - ``addr`` counts blocks of the request's own format, so every format
+       spreads over all eight banks.
+     - slot model per format (Throughput); bench ``formats``
+   * - DR-2
+     - From a cold start, misses reach a bank faster than fills return. The
+       17th distinct miss found no entry, record or unpinned way, and an
+       accepted request cannot be refused. A 4 KB-stride column walk pins
+       all four ways of a set.
+     - high
+     - ``req_hold`` with a reserve derived from the hold loop (6, see R2-1);
+       a miss in a fully pinned set takes an entry with no victim and waits
+       for a way.
+     - bench ``cold``; bank assertions on allocation; Murphi bank model
+   * - DR-3
+     - The L1 could not see a closed slot, and a ready that checks the bank
+       is a pin-to-pin path; a registered ready without the check accepts a
+       request for the wrong bank.
+     - high
+     - ``smK_req_open`` announces each slot one slot ahead; the station
+       checks the bank bits in the first cycle and registers ready for the
+       second.
+     - bench ``rules``; no SM-input to SM-output path in the timing report
+   * - DR-4
+     - A core reset alone left L2 requests in flight whose returns landed in
+       reused entries, and restarted the credits out of step with the
+       partners.
+     - high
+     - ``rst_n`` also resets the L1 interfaces and the cluster's L2 port;
+       every credit counter starts at its agreed depth on both sides; slots
+       stay closed until the reset has reached every station.
+     - bench ``reset_core``
+   * - DR-5
+     - Throughput depends on the L2 round trip, which the plan never stated.
+     - medium
+     - The Interface states 150 cycles; the bench's L2 model uses it; the
+       slot model sweeps it from 100 to 400 cycles.
+     - slot model sweep (Throughput); bench ``workload``
+   * - DR-6
+     - One decoder beside 84 um macros in a 91 um bank forced about 540
+       wires through a 7 um band.
+     - medium
+     - Data macros face each other in pairs across two pin channels, each
+       with half of the decoder and half of the beat mux.
+     - bank floorplan, congestion after global route (runs)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A reserve of 3 misses the announcement: slots already announced
+       when the hold arrives bring 5 or more requests against 3 entries.
+     - high
+     - The reserve is derived from the whole loop, announcement included:
+       6 slots (Plan, Hold reserve).
+     - bench ``cold``; bank assertion; Murphi bank model with the reserve
+       one smaller fails
+   * - R2-2
+     - Invalidate cleared only the valid bits. A fetch in flight then served
+       requests made after the invalidate and wrote its old line as valid.
+     - high
+     - An invalidate marks every active entry; a marked entry takes no new
+       waiter and leaves its line invalid.
+     - bench ``invalidate``; Murphi message model
+   * - R2-3
+     - Fill returns in unused slots took no return credit, so two blocks
+       could arrive for one place in the L1's buffer.
+     - high
+     - Every opened or forced slot reserves a credit and carries
+       ``slot_permit`` to the bank; a fill needs it; an empty return
+       position gives the credit back.
+     - bench ``starve``; bank assertion
+   * - R2-4
+     - Eight L2 credits over a cross-chip credit loop sustain only 0.2
+       returns a cycle.
+     - high
+     - 16 return-buffer entries and credits against an agreed loop of at
+       most 40 cycles (Interface, L2 request and return).
+     - slot model credit sweep; bench L2 model with 16-cycle flights
+   * - R2-5
+     - A request to a filled line whose waiters still drain was both a hit
+       and a merge, and the merge took well over 14 cycles.
+     - high
+     - A tag hit wins over a miss-table match; an entry takes no waiter
+       once its tag is written.
+     - bench ``merge``; Murphi bank model
+   * - R2-6
+     - Spending the spare latency cycles lowers throughput at a fixed L1
+       depth, below 3.2 lines a cycle at 16 pending requests.
+     - medium
+     - The L1 depth is set from the slot model at the 14-cycle hit: 24
+       pending requests.
+     - slot model latency sweep (Throughput)

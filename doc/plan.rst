@@ -1,0 +1,252 @@
+Plan of kirkoswald-tc
+=====================
+
+kirkoswald-tc is the shared L1.5 cache of decoded texture blocks in one GPU
+processing cluster, built in ASAP7 for a 690 ps core clock (1.45 GHz). Eight
+SMs send it the misses of their texture L1s, one 4x4 texel block each, and
+it returns every block decoded to RGBA8. Eight banks hold the tags, the
+decoded lines and the miss state. The top level, ``texture_cache``, holds
+the two crossbars, the pipeline stations of the spine, the L2 port and the
+APB registers. The bank, ``texture_bank``, is hardened once and placed
+eight times. The ports, registers and every outcome that verification needs
+are in the Interface document; this plan gives the structure, the schedule
+and the derivation of the sizes and margins.
+
+Data flow
+---------
+
+A request is accepted at the SM station that lies in the spine beside its
+SM. It travels to the crossbar hub in the middle of the strip, through the
+rotating request mux to the bank station beside its bank, and into the
+bank. The bank looks up its tags and its miss table, reads the line and
+sends it back the same way: bank station, rotating return mux in the hub,
+SM station. A miss fetches the raw block from the L2 through the L2 port at
+the east end, decodes it once into the line, and returns it to every
+waiter.
+
+.. code-block:: text
+
+   SM0..SM3 (north)        SM stations (spine, one per SM span)
+        |                        |
+   bank row N  <->  bank stations  <->  crossbar hub  <->  east region (L2 port, APB)
+   bank row S  <->  bank stations  <->
+        |                        |
+   SM4..SM7 (south)
+
+Units of the top:
+
+============== ===================================================================
+unit           contents
+============== ===================================================================
+sm_station     request register, registered ready, slot announcement, return
+               credit counter, return output register
+crossbar_hub   slot counter, rotating request and return muxes, hold and fill
+               fan-out to the SM stations, L2 request arbiter (round robin)
+bank_station   one register stage each way between the hub and a bank
+l2_port        request skid buffer, 16-entry return buffer under credits,
+               dispatch of raw blocks to the banks
+apb_regs       APB slave, ID register, request and acknowledge handshake
+core_regs      core side of the handshake, CONTROL, STATUS, ERROR, counters
+reset_sync     both reset synchronizers and the core reset's pipeline
+============== ===================================================================
+
+Slots
+-----
+
+The crossbars are scheduled, not arbitrated. A slot is two cycles, and in
+slot ``s`` SM K may send to bank ``(s + K) mod 8`` only. Each slot therefore
+pairs the eight SMs with the eight banks one to one, and an accepted request
+meets no contention up to its bank and back. The station announces every
+slot one slot ahead, so the L1 presents only a request that can be
+accepted, and ready is a register that checks the bank bits without a path
+from an SM input to an SM output.
+
+We chose this over arbitrated crossbars because the hit latency is bounded
+at 14 cycles in the workload run itself. A queue after acceptance cannot
+keep such a bound at 80% load. The cost is that a request waits for its
+bank's slot, up to 16 cycles, which the L1's pending requests hide. The
+throughput note gives the analysis.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which ``smK_req_valid`` and ``smK_req_ready`` are
+both high. The path is the same for every pair of SM and bank, because
+every pair passes the same registers.
+
+===== =====================================================================
+cycle step
+===== =====================================================================
+-1    first cycle of the slot: the station samples the request and
+      registers ready
+0     ready high, the request is accepted
+1     hub input register
+2     rotating request mux into the bank station register
+3     bank input register; tag SRAM read (bank cycle b0)
+4     tag outputs registered (b1)
+5     tag and miss-table compare, decision registered (b2)
+6     data SRAM read, macros 0 and 1 (b3)
+7     beat 0 into the bank output register; macros 2 and 3 read (b4)
+8     beat 0 at the bank's port (b5)
+9     bank station return register
+10    rotating return mux into the hub return register
+11    SM station output register: beat 0 at the SM port
+12    beat 1 at the SM port
+===== =====================================================================
+
+A hit returns in 11 cycles against the bound of 14. Against the plan of
+9 cycles we added the two bank station registers, because the wires
+between the hub and the far banks are 350 um long and carry the 8:1 muxes.
+The three spare cycles are held for stations that timing closure may still
+need, and the throughput note shows the cost of using them.
+
+Bank
+----
+
+The bank is one pipeline that accepts one lookup in the first cycle of
+every slot. Its memories are the four of the requirements.
+
+============ ======================= ==========================================
+memory       macro                   use
+============ ======================= ==========================================
+tags         4 x fakeram7_64x28      way w in macro w, address = set, word
+                                     ``{fmt, addr[33:9]}``
+lines        4 x fakeram_256x128     line (set, way) at ``{set, way}``, macro q
+                                     holds texels 4q to 4q+3
+waiters      1 x fakeram7_64x21      records ``{valid, sm, id, next}``
+============ ======================= ==========================================
+
+Valid bits (256), the pseudo-LRU trees (64 x 3), the 16 miss entries, the
+free-record bitmap and the fill buffers are flip-flops.
+
+Every macro is single-ported and takes one access a cycle, so accesses are
+fixed to the two phases of a slot. Phase A is the slot's first cycle as the
+lookup sees it (b0, b2, b4) and phase B the second.
+
+============ ================== ==============================================
+macro        phase A            phase B
+============ ================== ==============================================
+tags         lookup read (b0)   fill write
+lines 0, 1   fill write         lookup read (b3)
+lines 2, 3   lookup read (b4)   fill write
+waiters      walk read          record write (b3)
+============ ================== ==============================================
+
+A fill therefore never waits for a lookup, and a line is written in two
+cycles, texels 0 to 7 first and then texels 8 to 15 with the tag word.
+
+*Lookup.* The compare in b2 checks the four tag words against the valid
+bits, and the miss table. A tag hit wins over a miss-table match. A match
+with an active, unmarked entry that is not yet draining appends a waiter.
+Anything else allocates an entry, a waiter record and a victim way.
+
+*Victim and pinning.* A way is pinned while a miss entry refers to it. The
+victim is the pseudo-LRU choice among the unpinned ways of the set, and its
+valid bit is cleared at once. When all four ways are pinned the entry waits
+with no victim and takes the first way of that set to be freed, entries in
+index order, and only then sends its L2 request.
+
+*Fill.* The raw block is decoded in two halves, one in each pin channel
+between facing data macros, each computing its palette itself. The tag is
+written one cycle after texels 0 to 7. The valid bit is set two cycles
+after the tag write: a lookup that read the victim's old tag word before
+the write compares in that window, and an early valid bit would let it hit
+on the new line. The entry keeps matching lookups through the same window,
+so a request that read the old tags merges, and from then on drains.
+
+*Waiters.* Records are inserted at the head of the entry's list, which
+costs one write. The walk starts only after the window above, so no waiter
+is inserted into a list that is being walked. Each record read goes into a
+two-deep fill buffer of its SM, and a fill return leaves in a slot of that
+SM that carries a reserved credit and no request. A fill that has seen two
+slots of its pair taken by requests raises ``fill_pending``, and the SM
+station gives it the next slot.
+
+*Invalidate.* It clears every valid bit and marks every active entry in
+one cycle. A marked entry fetches and returns its block to the waiters it
+has, takes no new waiter and leaves its line invalid, so a block fetched
+before the invalidate never becomes a hit after it.
+
+Hold reserve
+------------
+
+An accepted request can never be refused, so a bank must stop its slots
+while it can still take every request already on the way. The hold is
+registered in the bank from the next-state free counts, so it rises in the
+cycle after the compare (cycle X) that used the entry. It reaches the SM
+stations through the bank station and the hub registers in cycle X+4. A
+station decides the announcement of a slot one cycle before the slot ahead
+of it begins, which is four cycles before the slot's acceptance cycle, so
+the first acceptance that the hold stops is X+8. Acceptances in X-3, X-1,
+X+1, X+3, X+5 and X+7 still reach a compare after X. That is 6 requests,
+and each takes at most one entry and one waiter record, so the bank holds
+while 6 or fewer entries or records are free. An assertion in the bank
+checks that no allocation finds either table empty.
+
+Credits
+-------
+
+*SM returns.* The station takes a credit when it decides a slot, four cycles
+before acceptance, and the L1 can give it back at the earliest in cycle 13
+of that request, after beat 1. With one cycle for the L1 and one for the
+station's input register, a credit is away for 18 cycles, or 9 slots. An SM
+that uses every slot therefore needs 9 credits; 12 leave three slots for
+the L1 to drain its buffer.
+
+*L2 returns.* At 3.2 lines a cycle and 10% misses the L2 must return 0.32
+blocks a cycle. The credit loop runs from a return leaving the L2 to its
+credit arriving back there: two flights of at most 16 cycles and up to 8
+cycles in the return buffer and the port, so at most 40 cycles. Sixteen
+credits sustain 16 / 40 = 0.4 blocks a cycle. Eight would sustain only 0.2.
+
+Throughput
+----------
+
+.. include:: throughput.rst
+
+Clocks and modes
+----------------
+
+============ ========= ===========================================================
+clock        period    reaches
+============ ========= ===========================================================
+``clk``      690 ps    every register of the core domain, the banks, the SRAMs
+``apb_clk``  8 ns      the APB registers at the east end only
+============ ========= ===========================================================
+
+The two clocks are asynchronous. Control bits cross through two-flop
+synchronizers, and the register data cross only while held still under a
+synchronized request or acknowledge. ``clk`` enters on the east edge and
+runs on a trunk to the hub and then along the spine; the top's tree is
+balanced against the banks' insertion delay at their ``clk`` pins, and the
+registers on every port path must lie within 30 ps of the mean arrival.
+
+In the ``func`` mode both clocks run at speed. In ``shift`` both run at
+10 ns, ``scan_en`` and ``test_mode`` are held at 1, every clock gate is open,
+and each chain holds the registers of one clock domain.
+
+Resets
+------
+
+Both resets assert asynchronously at the port and are synchronized in
+their own domain. Every flip-flop has a synchronous reset or none, because
+the kit's scan flops have no asynchronous reset. The core reset leaves its
+synchronizer into a register pipeline that reaches every station, the hub,
+the east region and all eight banks in the same cycle. The stations keep
+every slot closed for 16 cycles after release, so no slot opens before
+every unit has left reset. ``rst_n`` also resets the SMs' L1 interfaces and
+this cluster's L2 port, and every credit counter starts at its agreed depth
+on both sides, so nothing crosses the boundary to restore a credit. A reset
+of the APB domain alone clears only the APB registers; the core side of the
+handshake follows the request level, so an access cut by the reset leaves
+nothing behind.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by
+placement after global placement. A bank has four chains, and the top adds
+four chains of ``clk`` registers and one of ``apb_clk`` registers, 37 in
+all. No chain ends on the first stage of a synchronizer. Clock gates take
+``scan_en`` (banks) or ``scan_en`` or ``test_mode`` (top) on their test
+enable.
