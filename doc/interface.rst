@@ -294,12 +294,18 @@ synchronizers of their own domain.
 
 *Core reset alone* (``rst_n`` low) clears every register of the core
 domain: miss tables, valid bits, counters and credits (to 12 for each SM).
-While it is low and for 16 cycles after it rises, every slot is
-announced closed, no block is returned, ``l2_req_valid`` is low and no
-``l2_rsp_credit`` is raised. An access to a core register answers with
-``pslverr`` at once. The L1s and this cluster's L2 port are reset by the
-same ``rst_n``. A request may be presented in the first slot announced
-open after the reset and is served normally.
+The reset passes a synchronizer and a register pipeline, so it takes hold
+inside the core 4 cycles after ``rst_n`` falls and ends 4 cycles after it
+rises. From the fifth cycle after ``rst_n`` falls until at least 16 cycles
+after it rises, every slot is announced closed, no block is returned,
+``l2_req_valid`` is low and no ``l2_rsp_credit`` is raised. The partners
+are reset by the same ``rst_n`` and ignore the cache's ports while it is
+low. The first slot is announced open at most 24 cycles after ``rst_n``
+rises; a request may be presented in it and is served normally.
+
+While the core is in reset, and for up to 64 ``clk`` cycles and 3
+``apb_clk`` cycles after ``rst_n`` rises, an access to a core register
+answers with ``pslverr`` at once. After that it is served normally.
 
 *APB reset alone* (``apb_rst_n`` low) clears the APB domain's registers and
 any access in progress, and does not disturb traffic or the core registers.

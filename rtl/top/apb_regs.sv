@@ -1,0 +1,176 @@
+// APB slave in the apb_clk domain, passing core register accesses over a four-phase handshake.
+module apb_regs (
+  input  logic        apb_clk,
+  input  logic        rst_n,
+
+  // APB
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // core domain
+  output logic        apb_req,
+  output logic        apb_write,
+  output logic [3:0]  apb_index,
+  output logic        apb_control,
+  input  logic        core_ack,
+  input  logic [31:0] core_rdata,
+  input  logic        core_busy
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4B54_4331;
+  localparam logic [9:0]  LAST_CORE_WORD = 10'd9;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_RELEASE,
+    WAIT_ACK
+  } state_t;
+
+  // SYNCHRONIZERS
+
+  logic ack_sync;
+  logic busy_sync;
+
+  sync_2ff u_ack_sync (
+    .clk (apb_clk),
+    .d   (core_ack),
+    .q   (ack_sync)
+  );
+
+  sync_2ff u_busy_sync (
+    .clk (apb_clk),
+    .d   (core_busy),
+    .q   (busy_sync)
+  );
+
+  // DECODE
+
+  logic [9:0] word;
+  logic       id_hit;
+  logic       core_hit;
+
+  assign word = apb_paddr[11:2];
+  assign id_hit = word == 10'd0;
+  assign core_hit = word != 10'd0 && word <= LAST_CORE_WORD;
+
+  // ACCESS CONTROL
+
+  // An access starts at the first cycle with psel, setup or access phase, so
+  // a transfer already under way when the APB reset ends is still served.
+  state_t      state_q;
+  logic        active_q;
+  logic        req_q;
+  logic        write_q;
+  logic [3:0]  index_q;
+  logic        control_q;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+
+  always_ff @(posedge apb_clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      active_q <= 1'b0;
+      req_q <= 1'b0;
+      write_q <= 1'b0;
+      index_q <= 4'd0;
+      control_q <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q <= 32'd0;
+    end else begin
+      pready_q <= 1'b0;
+      if (pready_q) begin
+        active_q <= 1'b0;
+      end
+
+      case (state_q)
+        IDLE: begin
+          if (apb_psel && !active_q) begin
+            active_q <= 1'b1;
+            if (id_hit) begin
+              pready_q <= 1'b1;
+              pslverr_q <= 1'b0;
+              prdata_q <= apb_pwrite ? 32'd0 : ID_VALUE;
+            end else if (!core_hit || busy_sync) begin
+              pready_q <= 1'b1;
+              pslverr_q <= 1'b1;
+              prdata_q <= 32'd0;
+            end else begin
+              write_q <= apb_pwrite;
+              index_q <= word[3:0];
+              control_q <= apb_pwdata[0];
+              if (ack_sync) begin
+                state_q <= WAIT_RELEASE;
+              end else begin
+                req_q <= 1'b1;
+                state_q <= WAIT_ACK;
+              end
+            end
+          end
+        end
+
+        WAIT_RELEASE: begin
+          if (busy_sync) begin
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
+            prdata_q <= 32'd0;
+            state_q <= IDLE;
+          end else if (!ack_sync) begin
+            req_q <= 1'b1;
+            state_q <= WAIT_ACK;
+          end
+        end
+
+        WAIT_ACK: begin
+          if (ack_sync) begin
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b0;
+            prdata_q <= core_rdata;
+            req_q <= 1'b0;
+            state_q <= IDLE;
+          end else if (busy_sync) begin
+            pready_q <= 1'b1;
+            pslverr_q <= 1'b1;
+            prdata_q <= 32'd0;
+            req_q <= 1'b0;
+            state_q <= IDLE;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign apb_pready = pready_q;
+  assign apb_pslverr = pslverr_q;
+  assign apb_prdata = prdata_q;
+  assign apb_req = req_q;
+  assign apb_write = write_q;
+  assign apb_index = index_q;
+  assign apb_control = control_q;
+
+  // ASSERTIONS
+
+  a_complete_in_access_phase: assert property (@(posedge apb_clk) disable iff (!rst_n)
+    apb_pready |-> apb_psel && apb_penable);
+
+  a_one_completion: assert property (@(posedge apb_clk) disable iff (!rst_n)
+    apb_pready |=> !apb_pready);
+
+  a_request_after_release: assert property (@(posedge apb_clk) disable iff (!rst_n)
+    $rose(req_q) |-> !$past(ack_sync));
+
+  a_held_under_request: assert property (@(posedge apb_clk) disable iff (!rst_n)
+    req_q && $past(req_q) |-> $stable({write_q, index_q, control_q}));
+
+endmodule

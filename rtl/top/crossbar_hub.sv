@@ -1,0 +1,463 @@
+// Crossbar hub in the middle of the spine: slot muxes, bank status fan-out, L2 request arbiter and east relays.
+module crossbar_hub (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_enable,
+
+  // SM stations
+  input  logic [7:0]        sm_req_valid,
+  input  logic [7:0]        sm_req_permit,
+  input  logic [7:0][47:0]  sm_req_data,
+  output logic [7:0]        sm_rsp_valid,
+  output logic [7:0]        sm_rsp_beat,
+  output logic [7:0][10:0]  sm_rsp_id,
+  output logic [7:0][255:0] sm_rsp_data,
+  output logic [7:0]        sm_hold,              // per bank
+  output logic [7:0][7:0]   sm_fill_pending,      // [sm][bank]
+
+  // bank stations, requests and returns
+  output logic [7:0]        bank_req_valid,
+  output logic [7:0]        bank_req_permit,
+  output logic [7:0][2:0]   bank_req_sm,
+  output logic [7:0][10:0]  bank_req_id,
+  output logic [7:0][2:0]   bank_req_fmt,
+  output logic [7:0][30:0]  bank_req_addr,
+  input  logic [7:0]        bank_rsp_valid,
+  input  logic [7:0]        bank_rsp_beat,
+  input  logic [7:0][10:0]  bank_rsp_id,
+  input  logic [7:0][255:0] bank_rsp_data,
+  input  logic [7:0]        bank_hold,
+  input  logic [7:0][7:0]   bank_fill_pending,    // [bank][sm]
+
+  // bank stations, L2 requests
+  input  logic [7:0]        bank_l2req_valid,
+  input  logic [7:0][37:0]  bank_l2req_payload,   // entry, fmt, addr[33:3]
+  output logic [7:0]        bank_l2req_credit,
+
+  // bank stations, L2 returns, control and events
+  output logic [7:0]        bank_l2rsp_valid,
+  output logic [3:0]        bank_l2rsp_entry,
+  output logic [127:0]      bank_l2rsp_data,
+  input  logic [7:0]        bank_l2rsp_credit,
+  output logic              bank_invalidate,
+  input  logic [7:0]        bank_stat_hit,
+  input  logic [7:0]        bank_stat_miss,
+  input  logic [7:0]        bank_stat_merge,
+  input  logic [7:0]        bank_stat_fill,
+  input  logic [7:0]        bank_stat_l2req,
+  input  logic [7:0]        bank_stat_marked,
+
+  // east region
+  output logic              east_l2req_valid,
+  output logic [2:0]        east_l2req_bank,
+  output logic [37:0]       east_l2req_payload,
+  input  logic              east_l2req_credit,
+  input  logic              east_l2rsp_valid,
+  input  logic [2:0]        east_l2rsp_bank,
+  input  logic [3:0]        east_l2rsp_entry,
+  input  logic [127:0]      east_l2rsp_data,
+  output logic [7:0]        east_l2rsp_credit,
+  input  logic              east_invalidate,
+  output logic [7:0]        east_stat_hit,
+  output logic [7:0]        east_stat_miss,
+  output logic [7:0]        east_stat_merge,
+  output logic [7:0]        east_stat_fill,
+  output logic [7:0]        east_stat_l2req,
+  output logic [7:0]        east_stat_marked,
+  output logic [7:0]        east_hold,
+  output logic [3:0]        east_illegal_count,
+  output logic              east_illegal_valid,
+  output logic [2:0]        east_illegal_sm,
+  output logic [2:0]        east_illegal_fmt,
+  output logic [10:0]       east_illegal_id
+);
+
+  localparam logic [2:0] EAST_CREDITS = 3'd4;
+
+  // SLOT COUNTER
+
+  logic       phase_q;                     // high in the second cycle of a slot
+  logic [2:0] slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 1'b0;
+      slot_q <= 3'd0;
+    end else begin
+      phase_q <= !phase_q;
+      if (phase_q) begin
+        slot_q <= slot_q + 3'd1;
+      end
+    end
+  end
+
+  // REQUEST INPUT REGISTERS
+
+  logic [7:0]       in_valid_q;
+  logic [7:0]       in_permit_q;
+  logic [7:0][47:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 8'd0;
+      in_permit_q <= 8'd0;
+    end else if (phase_q) begin
+      in_valid_q <= sm_req_valid;
+      in_permit_q <= sm_req_permit;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_request_input
+    logic        input_clk;
+    logic [47:0] data_q;
+
+    clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (phase_q && sm_req_valid[k]),
+      .test_enable (test_enable),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      data_q <= sm_req_data[k];
+    end
+
+    assign in_data[k] = data_q;
+  end
+
+  // REQUEST MUX
+
+  // In the first cycle of slot s+1 the inputs hold slot s, in which bank b
+  // is paired with SM (b - s) mod 8.
+  for (genvar b = 0; b < 8; b++) begin : g_request_mux
+    logic [2:0] source;
+
+    assign source = 3'(b) - slot_q + 3'd1;
+    assign bank_req_valid[b] = in_valid_q[source];
+    assign bank_req_permit[b] = in_permit_q[source];
+    assign bank_req_sm[b] = source;
+    assign bank_req_id[b] = in_data[source][47:37];
+    assign bank_req_fmt[b] = in_data[source][36:34];
+    assign bank_req_addr[b] = in_data[source][33:3];
+  end
+
+  // ILLEGAL FORMATS
+
+  logic [7:0] illegal;
+  logic [3:0] illegal_count;
+  logic       illegal_any;
+  logic [2:0] illegal_first;
+
+  always_comb begin
+    illegal_count = 4'd0;
+    illegal_any = 1'b0;
+    illegal_first = 3'd0;
+    for (int k = 0; k < 8; k++) begin
+      illegal[k] = in_valid_q[k] && (in_data[k][36:34] == 3'd0 || in_data[k][36:34] > 3'd5);
+      illegal_count = illegal_count + 4'(illegal[k]);
+    end
+    for (int k = 7; k >= 0; k--) begin
+      if (illegal[k]) begin
+        illegal_any = 1'b1;
+        illegal_first = 3'(k);
+      end
+    end
+  end
+
+  logic [3:0]  illegal_count_q;
+  logic        illegal_valid_q;
+  logic [2:0]  illegal_sm_q;
+  logic [2:0]  illegal_fmt_q;
+  logic [10:0] illegal_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      illegal_count_q <= 4'd0;
+      illegal_valid_q <= 1'b0;
+    end else begin
+      illegal_count_q <= phase_q ? 4'd0 : illegal_count;
+      illegal_valid_q <= !phase_q && illegal_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    illegal_sm_q <= illegal_first;
+    illegal_fmt_q <= in_data[illegal_first][36:34];
+    illegal_id_q <= in_data[illegal_first][47:37];
+  end
+
+  assign east_illegal_count = illegal_count_q;
+  assign east_illegal_valid = illegal_valid_q;
+  assign east_illegal_sm = illegal_sm_q;
+  assign east_illegal_fmt = illegal_fmt_q;
+  assign east_illegal_id = illegal_id_q;
+
+  // RETURN MUX
+
+  // Beat 0 of slot s is here in the first cycle of slot s+5 and beat 1 in the
+  // second, so SM k takes bank (slot - 5 + k) mod 8 in both.
+  logic [7:0] return_valid_q;
+  logic [7:0] return_beat_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_return_mux
+    logic [2:0]   source;
+    logic         return_clk;
+    logic [10:0]  return_id_q;
+    logic [255:0] return_data_q;
+
+    assign source = slot_q + 3'd3 + 3'(k);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        return_valid_q[k] <= 1'b0;
+        return_beat_q[k] <= 1'b0;
+      end else begin
+        return_valid_q[k] <= bank_rsp_valid[source];
+        return_beat_q[k] <= bank_rsp_beat[source];
+      end
+    end
+
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (bank_rsp_valid[source]),
+      .test_enable (test_enable),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      return_id_q <= bank_rsp_id[source];
+      return_data_q <= bank_rsp_data[source];
+    end
+
+    assign sm_rsp_id[k] = return_id_q;
+    assign sm_rsp_data[k] = return_data_q;
+  end
+
+  assign sm_rsp_valid = return_valid_q;
+  assign sm_rsp_beat = return_beat_q;
+
+  // BANK STATUS FAN-OUT
+
+  logic [7:0]      hold_q;
+  logic [7:0][7:0] fill_pending_q;          // [bank][sm]
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 8'd0;
+      fill_pending_q <= '0;
+    end else begin
+      hold_q <= bank_hold;
+      fill_pending_q <= bank_fill_pending;
+    end
+  end
+
+  assign sm_hold = hold_q;
+  assign east_hold = hold_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_fill_pending
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign sm_fill_pending[k][b] = fill_pending_q[b][k];
+    end
+  end
+
+  // L2 REQUEST BUFFERS
+
+  // Two places per bank, matched by the bank station's two credits.
+  logic [7:0][1:0]       l2req_full_q;
+  logic [7:0]            l2req_write_q;
+  logic [7:0]            l2req_read_q;
+  logic [7:0][1:0][37:0] l2req_buffer;
+  logic [7:0]            l2req_pending;
+  logic [7:0]            l2req_pop;
+
+  for (genvar b = 0; b < 8; b++) begin : g_l2req_buffer
+    for (genvar e = 0; e < 2; e++) begin : g_place
+      logic        place_clk;
+      logic [37:0] payload_q;
+
+      clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      (bank_l2req_valid[b] && l2req_write_q[b] == 1'(e)),
+        .test_enable (test_enable),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        payload_q <= bank_l2req_payload[b];
+      end
+
+      assign l2req_buffer[b][e] = payload_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          l2req_full_q[b][e] <= 1'b0;
+        end else if (bank_l2req_valid[b] && l2req_write_q[b] == 1'(e)) begin
+          l2req_full_q[b][e] <= 1'b1;
+        end else if (l2req_pop[b] && l2req_read_q[b] == 1'(e)) begin
+          l2req_full_q[b][e] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        l2req_write_q[b] <= 1'b0;
+        l2req_read_q[b] <= 1'b0;
+      end else begin
+        if (bank_l2req_valid[b]) begin
+          l2req_write_q[b] <= !l2req_write_q[b];
+        end
+        if (l2req_pop[b]) begin
+          l2req_read_q[b] <= !l2req_read_q[b];
+        end
+      end
+    end
+
+    assign l2req_pending[b] = l2req_full_q[b][l2req_read_q[b]];
+  end
+
+  // L2 REQUEST ARBITER
+
+  logic [2:0] last_grant_q;
+  logic [2:0] east_credit_q;
+  logic       east_credit_in_q;
+  logic       grant;
+  logic [2:0] grant_bank;
+
+  always_comb begin
+    grant = 1'b0;
+    grant_bank = 3'd0;
+    for (int i = 1; i <= 8; i++) begin
+      if (!grant && l2req_pending[3'(last_grant_q + 3'(i))]) begin
+        grant = 1'b1;
+        grant_bank = last_grant_q + 3'(i);
+      end
+    end
+    if (east_credit_q == 3'd0) begin
+      grant = 1'b0;
+    end
+  end
+
+  always_comb begin
+    l2req_pop = 8'd0;
+    l2req_pop[grant_bank] = grant;
+  end
+
+  logic        l2req_out_valid_q;
+  logic [2:0]  l2req_out_bank_q;
+  logic [37:0] l2req_out_payload_q;
+  logic [7:0]  l2req_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant_q <= 3'd7;
+      east_credit_q <= EAST_CREDITS;
+      east_credit_in_q <= 1'b0;
+      l2req_out_valid_q <= 1'b0;
+      l2req_credit_q <= 8'd0;
+    end else begin
+      if (grant) begin
+        last_grant_q <= grant_bank;
+      end
+      east_credit_q <= east_credit_q - 3'(grant) + 3'(east_credit_in_q);
+      east_credit_in_q <= east_l2req_credit;
+      l2req_out_valid_q <= grant;
+      l2req_credit_q <= l2req_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      l2req_out_bank_q <= grant_bank;
+      l2req_out_payload_q <= l2req_buffer[grant_bank][l2req_read_q[grant_bank]];
+    end
+  end
+
+  assign east_l2req_valid = l2req_out_valid_q;
+  assign east_l2req_bank = l2req_out_bank_q;
+  assign east_l2req_payload = l2req_out_payload_q;
+  assign bank_l2req_credit = l2req_credit_q;
+
+  // EAST RELAYS
+
+  // Paths between the east region and the far banks are cut here, half way.
+  logic [7:0]   l2rsp_valid_q;
+  logic [3:0]   l2rsp_entry_q;
+  logic [127:0] l2rsp_data_q;
+  logic         l2rsp_clk;
+  logic         invalidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2rsp_valid_q <= 8'd0;
+      invalidate_q <= 1'b0;
+    end else begin
+      l2rsp_valid_q <= east_l2rsp_valid ? 8'(1) << east_l2rsp_bank : 8'd0;
+      invalidate_q <= east_invalidate;
+    end
+  end
+
+  clock_gate u_l2rsp_gate (
+    .clk         (clk),
+    .enable      (east_l2rsp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (l2rsp_clk)
+  );
+
+  always_ff @(posedge l2rsp_clk) begin
+    l2rsp_entry_q <= east_l2rsp_entry;
+    l2rsp_data_q <= east_l2rsp_data;
+  end
+
+  assign bank_l2rsp_valid = l2rsp_valid_q;
+  assign bank_l2rsp_entry = l2rsp_entry_q;
+  assign bank_l2rsp_data = l2rsp_data_q;
+  assign bank_invalidate = invalidate_q;
+
+  logic [7:0] l2rsp_credit_q;
+  logic [7:0] stat_hit_q;
+  logic [7:0] stat_miss_q;
+  logic [7:0] stat_merge_q;
+  logic [7:0] stat_fill_q;
+  logic [7:0] stat_l2req_q;
+  logic [7:0] stat_marked_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2rsp_credit_q <= 8'd0;
+      stat_hit_q <= 8'd0;
+      stat_miss_q <= 8'd0;
+      stat_merge_q <= 8'd0;
+      stat_fill_q <= 8'd0;
+      stat_l2req_q <= 8'd0;
+      stat_marked_q <= 8'd0;
+    end else begin
+      l2rsp_credit_q <= bank_l2rsp_credit;
+      stat_hit_q <= bank_stat_hit;
+      stat_miss_q <= bank_stat_miss;
+      stat_merge_q <= bank_stat_merge;
+      stat_fill_q <= bank_stat_fill;
+      stat_l2req_q <= bank_stat_l2req;
+      stat_marked_q <= bank_stat_marked;
+    end
+  end
+
+  assign east_l2rsp_credit = l2rsp_credit_q;
+  assign east_stat_hit = stat_hit_q;
+  assign east_stat_miss = stat_miss_q;
+  assign east_stat_merge = stat_merge_q;
+  assign east_stat_fill = stat_fill_q;
+  assign east_stat_l2req = stat_l2req_q;
+  assign east_stat_marked = stat_marked_q;
+
+  // ASSERTIONS
+
+  a_east_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    east_credit_q <= EAST_CREDITS);
+
+  for (genvar b = 0; b < 8; b++) begin : g_l2req_check
+    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+      bank_l2req_valid[b] |-> !l2req_full_q[b][l2req_write_q[b]]);
+  end
+
+endmodule

@@ -1,0 +1,297 @@
+// East-edge L2 port: request buffer toward the L2, return buffer under L2 credits and dispatch to the banks.
+module l2_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  // L2 pins
+  input  logic [3:0]   l2_cluster_id,
+  output logic         l2_req_valid,
+  input  logic         l2_req_ready,
+  output logic [47:0]  l2_req_data,
+  input  logic         l2_rsp_valid,
+  input  logic [6:0]   l2_rsp_tag,
+  input  logic [127:0] l2_rsp_data,
+  output logic         l2_rsp_credit,
+
+  // hub
+  input  logic         hub_l2req_valid,
+  input  logic [2:0]   hub_l2req_bank,
+  input  logic [37:0]  hub_l2req_payload,  // entry, fmt, addr[33:3]
+  output logic         hub_l2req_credit,
+  output logic         hub_l2rsp_valid,
+  output logic [2:0]   hub_l2rsp_bank,
+  output logic [3:0]   hub_l2rsp_entry,
+  output logic [127:0] hub_l2rsp_data,
+  input  logic [7:0]   hub_l2rsp_credit
+);
+
+  localparam int REQUEST_DEPTH = 4;
+  localparam int RETURN_DEPTH = 16;
+
+  // CLUSTER NUMBER
+
+  // Registered so that no path runs from an L2 input to an L2 output.
+  logic [3:0] cluster_q;
+
+  always_ff @(posedge clk) begin
+    cluster_q <= l2_cluster_id;
+  end
+
+  // REQUEST BUFFER
+
+  // Four places, matched by the hub's four credits. The oldest request
+  // moves to an output register, so the L2 pins see registers only.
+  logic [REQUEST_DEPTH-1:0]       request_full_q;
+  logic [1:0]                     request_write_q;
+  logic [1:0]                     request_read_q;
+  logic [REQUEST_DEPTH-1:0][40:0] request_buffer;
+  logic                           request_credit_q;
+  logic                           head_valid_q;
+  logic [40:0]                    head_q;
+  logic                           head_free;
+  logic                           request_move;
+
+  assign head_free = !head_valid_q || l2_req_ready;
+  assign request_move = head_free && request_full_q[request_read_q];
+
+  for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request_place
+    logic        place_clk;
+    logic [40:0] place_q;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (hub_l2req_valid && request_write_q == 2'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_q <= {hub_l2req_bank, hub_l2req_payload};
+    end
+
+    assign request_buffer[e] = place_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_full_q[e] <= 1'b0;
+      end else if (hub_l2req_valid && request_write_q == 2'(e)) begin
+        request_full_q[e] <= 1'b1;
+      end else if (request_move && request_read_q == 2'(e)) begin
+        request_full_q[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_write_q <= 2'd0;
+      request_read_q <= 2'd0;
+      request_credit_q <= 1'b0;
+      head_valid_q <= 1'b0;
+    end else begin
+      if (hub_l2req_valid) begin
+        request_write_q <= request_write_q + 2'd1;
+      end
+      if (request_move) begin
+        request_read_q <= request_read_q + 2'd1;
+      end
+      request_credit_q <= request_move;
+      if (head_free) begin
+        head_valid_q <= request_full_q[request_read_q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_move) begin
+      head_q <= request_buffer[request_read_q];
+    end
+  end
+
+  assign l2_req_valid = head_valid_q;
+  assign l2_req_data = {cluster_q, head_q[40:38], head_q[37:0], head_q[40:38]};
+  assign hub_l2req_credit = request_credit_q;
+
+  // RETURN LANDING
+
+  logic         land_valid_q;
+  logic [6:0]   land_tag_q;
+  logic [127:0] land_data_q;
+  logic         land_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid_q <= 1'b0;
+    end else begin
+      land_valid_q <= l2_rsp_valid;
+    end
+  end
+
+  clock_gate u_land_gate (
+    .clk         (clk),
+    .enable      (l2_rsp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
+    land_tag_q <= l2_rsp_tag;
+    land_data_q <= l2_rsp_data;
+  end
+
+  // RETURN BUFFER
+
+  logic [RETURN_DEPTH-1:0]         return_full_q;
+  logic [RETURN_DEPTH-1:0][6:0]    return_tag;
+  logic [RETURN_DEPTH-1:0][7:0]    return_bank;        // one-hot
+  logic [RETURN_DEPTH-1:0][127:0]  return_data;
+  logic [RETURN_DEPTH-1:0]         return_write;
+  logic [RETURN_DEPTH-1:0]         return_send;
+
+  // lowest free place
+  always_comb begin
+    return_write = '0;
+    for (int e = RETURN_DEPTH - 1; e >= 0; e--) begin
+      if (!return_full_q[e]) begin
+        return_write = '0;
+        return_write[e] = land_valid_q;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_return_place
+    logic         place_clk;
+    logic [6:0]   tag_q;
+    logic [7:0]   bank_q;
+    logic [127:0] data_q;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (return_write[e]),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      tag_q <= land_tag_q;
+      bank_q <= 8'(1) << land_tag_q[6:4];
+      data_q <= land_data_q;
+    end
+
+    assign return_tag[e] = tag_q;
+    assign return_bank[e] = bank_q;
+    assign return_data[e] = data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        return_full_q[e] <= 1'b0;
+      end else if (return_write[e]) begin
+        return_full_q[e] <= 1'b1;
+      end else if (return_send[e]) begin
+        return_full_q[e] <= 1'b0;
+      end
+    end
+  end
+
+  // DISPATCH
+
+  // A bank station holds one block, so a bank is busy from the dispatch of a
+  // block until its credit is back. Places are served round robin.
+  logic [7:0]              bank_busy_q;
+  logic [7:0]              bank_credit_q;
+  logic [3:0]              last_send_q;
+  logic [RETURN_DEPTH-1:0] ready_to_send;
+  logic                    send;
+  logic [3:0]              send_place;
+
+  for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_ready
+    assign ready_to_send[e] = return_full_q[e] && (return_bank[e] & bank_busy_q) == 8'd0;
+  end
+
+  always_comb begin
+    send = 1'b0;
+    send_place = 4'd0;
+    for (int i = 1; i <= RETURN_DEPTH; i++) begin
+      if (!send && ready_to_send[4'(last_send_q + 4'(i))]) begin
+        send = 1'b1;
+        send_place = last_send_q + 4'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    return_send = '0;
+    return_send[send_place] = send;
+  end
+
+  logic         send_valid_q;
+  logic [2:0]   send_bank_q;
+  logic [3:0]   send_entry_q;
+  logic [127:0] send_data_q;
+  logic         credit_out_q;
+  logic         send_clk;
+  logic [6:0]   send_tag;
+  logic [7:0]   send_bank_onehot;
+
+  assign send_tag = return_tag[send_place];
+  assign send_bank_onehot = send ? return_bank[send_place] : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy_q <= 8'd0;
+      bank_credit_q <= 8'd0;
+      last_send_q <= 4'(RETURN_DEPTH - 1);
+      send_valid_q <= 1'b0;
+      credit_out_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (send_bank_onehot[b]) begin
+          bank_busy_q[b] <= 1'b1;
+        end else if (bank_credit_q[b]) begin
+          bank_busy_q[b] <= 1'b0;
+        end
+      end
+      bank_credit_q <= hub_l2rsp_credit;
+      if (send) begin
+        last_send_q <= send_place;
+      end
+      send_valid_q <= send;
+      credit_out_q <= send;
+    end
+  end
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_bank_q <= send_tag[6:4];
+    send_entry_q <= send_tag[3:0];
+    send_data_q <= return_data[send_place];
+  end
+
+  assign hub_l2rsp_valid = send_valid_q;
+  assign hub_l2rsp_bank = send_bank_q;
+  assign hub_l2rsp_entry = send_entry_q;
+  assign hub_l2rsp_data = send_data_q;
+  assign l2_rsp_credit = credit_out_q;
+
+  // ASSERTIONS
+
+  a_return_buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    land_valid_q |-> !(&return_full_q));
+
+  a_bank_credit_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    (bank_credit_q & ~bank_busy_q) == 8'd0);
+
+  a_request_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    hub_l2req_valid |-> !request_full_q[request_write_q]);
+
+  a_request_held: assert property (@(posedge clk) disable iff (!rst_n)
+    l2_req_valid && !l2_req_ready |=> l2_req_valid && $stable(l2_req_data));
+
+endmodule
