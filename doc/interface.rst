@@ -165,8 +165,8 @@ has one return position, 11 and 12 cycles after the slot's second cycle.
 as a fill return, in the return position of a later slot of the same SM
 and bank that holds a credit and carries no request: one that was
 announced open and not used by the L1, or one that the station closed for
-the bank's hold or for the fill return. A fill return that has seen two
-slots of its pair taken by requests takes the next one.
+the bank's hold or for the fill return. A fill return that has waited through two
+slots of its pair, open or closed, takes the next one.
 
 *Illegal formats* return 16 texels of 0 as a hit, in cycle 11, and are
 recorded in the ERROR register.

@@ -158,9 +158,10 @@ so a request that read the old tags merges, and from then on drains.
 costs one write. The walk starts only after the window above, so no waiter
 is inserted into a list that is being walked. Each record read goes into a
 two-deep fill buffer of its SM, and a fill return leaves in a slot of that
-SM that carries a reserved credit and no request. A fill that has seen two
-slots of its pair taken by requests raises ``fill_pending``, and the SM
-station gives it the next slot.
+SM that carries a reserved credit and no request. A fill that has waited through two
+slots of its pair raises ``fill_pending``, and the SM station gives it the
+next slot. A slot closed for the bank's hold still carries a credit, so a
+bank on hold can return the fills that end its hold.
 
 *Invalidate.* It clears every valid bit and marks every active entry in
 one cycle. A marked entry fetches and returns its block to the waiters it
