@@ -16,6 +16,10 @@ read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x128 fakeram7_64x28 fakeram7_64x21} {
     read_liberty $lib_dir/$macro.lib
 }
+# A hardened partition is read as its timing view and kept as a black box.
+if {[info exists env(SYNTH_LIBERTY)]} {
+    foreach view $env(SYNTH_LIBERTY) { read_liberty $view }
+}
 
 # CELLS
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped after the floorplan.
@@ -37,7 +41,11 @@ foreach line [split [read $handle] \n] {
     if {$line ne "" && ![string match #* $line]} { lappend sources $line }
 }
 close $handle
-read_rtl -top $top {*}$sources
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOX)]} {
+    foreach module $env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' mean clock edge, not from the clock port, so the
