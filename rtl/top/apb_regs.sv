@@ -161,7 +161,9 @@ module apb_regs (
 
   // ASSERTIONS
 
-  a_complete_in_access_phase: assert property (@(posedge apb_clk) disable iff (!rst_n)
+  // Sampled mid-cycle: pready rises at the edge that ends the setup phase, before
+  // the master raises penable for the access phase.
+  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (!rst_n)
     apb_pready |-> apb_psel && apb_penable);
 
   a_one_completion: assert property (@(posedge apb_clk) disable iff (!rst_n)
