@@ -1,0 +1,38 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M9 carries one VDD and one VSS strap under every column of the 50 um bump grid,
+# 8 um apart, so a bump of either net lands on its own strap. M8 ties them across
+# at the same pitch. M6 and M7 are shared with the signal buses and stay sparse.
+set bump_pitch 50.0
+set bump_offset 25.0
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch [expr {$bump_pitch / 2}] \
+    -offset [expr {$bump_offset / 2 - 4.8}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch \
+    -offset [expr {$bump_offset - 4.8}]
+
+# Cut pitches keep the stacked vias apart as the rule deck wants on V6 and V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GRID
+# A bank has its straps and supply pins on M5, and the top's M6 straps join them from above.
+define_pdn_grid -name bank -macro -cells texture_bank -voltage_domains CORE \
+    -orient {R0 MX} -halo 1.08
+add_pdn_connect -grid bank -layers {M5 M6}
+
+pdngen

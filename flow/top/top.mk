@@ -1,0 +1,60 @@
+TOP := build/texture_cache
+TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/texture_cache.func.sdc
+TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl
+
+# The top sees each bank through the abstract of the bank's own flow.
+export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
+export BANK_LIB ?= build/texture_bank/abstract/texture_bank.lib
+
+.PHONY: image-top
+
+# TOP SYNTHESIS
+# texture_bank stays a black box, timed by its Liberty view.
+synth-top: $(TOP)/synth/synth.v
+
+$(TOP)/synth/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/synth/inputs.sha: $(TOP)/synth/files.f FORCE
+	@$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(BANK_LIB),$(SYNTH))
+
+$(TOP)/synth/synth.v: export SYNTH_BLACKBOX := texture_bank
+$(TOP)/synth/synth.v: export SYNTH_LIBERTY := $(BANK_LIB)
+$(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha $(BANK_LIB)
+	$(call synthesize,texture_cache,$(TOP_SDC),$(TOP)/synth/files.f,$(TOP)/synth)
+
+# TOP FLOORPLAN, BANKS, POWER GRID AND PINS
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/synth.v $(BANK_LEF) $(BANK_LIB) FORCE
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) $(TOP_FLOORPLAN),$(ROUTER))
+
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/top/floorplan.tcl,$(@D)/floorplan.log)
+
+# TOP PLACEMENT
+place-top: $(TOP)/place/place.odb
+
+$(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb FORCE
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) flow/platform.tcl flow/top/place.tcl,$(ROUTER))
+
+$(TOP)/place/place.odb: $(TOP)/place/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/top/place.tcl,$(@D)/place.log)
+
+# TOP PICTURE
+# Only the GUI mode draws with display controls, and it needs the offscreen platform.
+image-top: doc/images/texture_cache_placed.png
+
+$(TOP)/image/inputs.sha: $(TOP)/place/place.odb FORCE
+	@$(call stamp,$(TOP)/place/place.def $(BANK_LEF) flow/top/image.tcl,openroad)
+
+doc/images/texture_cache_placed.png: $(TOP)/image/inputs.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/top/image.tcl > $(TOP)/image/image.log 2>&1 \
+		|| { tail -20 $(TOP)/image/image.log; exit 1; }
+	@test -s $@ || { echo "image-top: no picture written" >&2; exit 1; }
