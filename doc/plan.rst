@@ -140,14 +140,20 @@ bits, and the miss table. A tag hit wins over a miss-table match. A match
 with an active, unmarked entry that is not yet draining appends a waiter.
 Anything else allocates an entry, a waiter record and a victim way.
 
-*Victim and pinning.* A way is pinned while a miss entry refers to it. The
+*Victim and pinning.* A way is pinned while anything still has to read its
+line: a miss entry that has been given the way, a fill buffer entry that
+holds its set and way, or a fill return whose data reads are not done. The
 victim is the pseudo-LRU choice among the unpinned ways of the set, and its
 valid bit is cleared at once. When all four ways are pinned the entry waits
-with no victim and takes the first way of that set to be freed, entries in
-index order, and only then sends its L2 request.
+with no victim. Because a way is freed only when the last fill return of
+its line has read it, the entries waiting for that set are retried in the
+next phase B cycle, lowest index first, and the one that gets the way sends
+its L2 request.
 
 *Fill.* The raw block is decoded in two halves, one in each pin channel
-between facing data macros, each computing its palette itself. The tag is
+between facing data macros, each computing its palette itself. The half in
+the channel of macros 0 and 2 decodes texels 0 to 3 and 8 to 11, the other
+texels 4 to 7 and 12 to 15, so no decoded texel crosses a macro. The tag is
 written one cycle after texels 0 to 7. The valid bit is set two cycles
 after the tag write: a lookup that read the victim's old tag word before
 the write compares in that window, and an early valid bit would let it hit
@@ -158,7 +164,12 @@ so a request that read the old tags merges, and from then on drains.
 costs one write. The walk starts only after the window above, so no waiter
 is inserted into a list that is being walked. Each record read goes into a
 two-deep fill buffer of its SM, and a fill return leaves in a slot of that
-SM that carries a reserved credit and no request. A fill that has waited through two
+SM that carries a reserved credit and no request. The entry is freed as
+soon as its last record is in a fill buffer, and the line stays pinned by
+the buffers. Holding the entry until its last fill return had left kept
+only 10 of the 16 entries usable for about 200 cycles each, and the slot
+model then gave 3.05 to 3.17 lines a cycle against 3.23 to 3.31 with the
+early release (Throughput). A fill that has waited through two
 slots of its pair raises ``fill_pending``, and the SM station gives it the
 next slot. A slot closed for the bank's hold still carries a credit, so a
 bank on hold can return the fills that end its hold.

@@ -23,13 +23,20 @@ module bank_lookup (
 
   // SNAPSHOT AT B1
   input  logic [15:0]  key_match,
-  input  logic [3:0]   pinned_ways,
   input  logic [15:0]  free_entry,
   input  logic         retry_take,
   input  logic [5:0]   retry_set,
   input  logic [1:0]   retry_way,
   input  logic         fill_pop,
-  input  logic [22:0]  fill_head,        // {id, set, way, entry}
+  input  logic [18:0]  fill_head,        // {id, set, way}
+
+  // PINNED WAYS
+  output logic [5:0]   pin_set,          // lookup set in phase B, fill read set in phase A
+  input  logic [3:0]   entry_pins,
+  input  logic [3:0]   buffer_pins,
+  output logic         unpin_valid,
+  output logic [5:0]   unpin_set,
+  output logic [1:0]   unpin_way,
 
   // DECISION AT B2
   input  logic [15:0]  matchable,
@@ -45,11 +52,9 @@ module bank_lookup (
   // DECISION REGISTER, B3 AND B4
   output logic         d_valid,
   output logic         d_zero,
-  output logic         d_fill,
   output logic [5:0]   d_set,
   output logic [1:0]   d_way,
   output logic [10:0]  d_id,
-  output logic [3:0]   d_entry,
 
   // TAG WRITE, PHASE B
   input  logic         tw_valid,
@@ -57,6 +62,13 @@ module bank_lookup (
   input  logic [1:0]   tw_way,
   input  logic [27:0]  tw_word,
   input  logic         tw_set_valid,
+
+  // VICTIM CHECKS
+  output logic         victim_valid,
+  output logic [5:0]   victim_set,
+  output logic [1:0]   victim_way,
+  output logic         victim_in_flight,
+  input  logic         pop_spoiled,
 
   output logic         stat_hit,
   output logic         stat_miss,
@@ -127,6 +139,7 @@ module bank_lookup (
   logic [63:0][2:0] plru;
   logic             hit_touch;
   logic             d_clear;
+  logic             d_fill;
   logic             victim_clear;
   logic [5:0]       s2_set;
 
@@ -176,6 +189,7 @@ module bank_lookup (
   logic [3:0]  pinned_q;
   logic [15:0] match_q;
   logic [15:0] free_q;
+  logic [3:0]  pins;
 
   assign retry_clear = (retry_take && retry_set == in_set) ? 4'(1 << retry_way) : 4'b0;
   assign late_clear = (victim_clear && d_set == in_set) ? 4'(1 << d_way) : 4'b0;
@@ -183,7 +197,7 @@ module bank_lookup (
   always_ff @(posedge clk) begin
     valid_q <= line_valid[in_set] & ~retry_clear & ~late_clear;
     plru_q <= plru[in_set];
-    pinned_q <= pinned_ways;
+    pinned_q <= pins;
     match_q <= key_match;
     free_q <= free_entry;
   end
@@ -209,7 +223,6 @@ module bank_lookup (
   logic [2:0]  s2_fmt;
   logic [30:0] s2_addr;
   logic [1:0]  s2_fill_way;
-  logic [3:0]  s2_fill_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,11 +238,10 @@ module bank_lookup (
     s2_sm <= in_sm;
     s2_fmt <= in_fmt;
     s2_addr[30:6] <= in_addr[30:6];
-    s2_fill_way <= fill_head[5:4];
-    s2_fill_entry <= fill_head[3:0];
+    s2_fill_way <= fill_head[1:0];
     if (fill_pop) begin
-      s2_id <= fill_head[22:12];
-      s2_addr[5:0] <= fill_head[11:6];
+      s2_id <= fill_head[18:8];
+      s2_addr[5:0] <= fill_head[7:2];
     end else begin
       s2_id <= in_id;
       s2_addr[5:0] <= in_set;
@@ -309,8 +321,46 @@ module bank_lookup (
       else if (hit) d_way <= hit_way;
       else d_way <= alloc_way;
       d_id <= s2_id;
-      d_entry <= s2_fill_entry;
     end
+  end
+
+  // PINNED WAYS
+  // One set is compared per cycle, the lookup's in phase B for its snapshot and the
+  // set of a fill in its last data read (b4) in phase A, to see whether that read
+  // releases the way. The set is registered so that the compare starts at a flop.
+  logic       fill_b3;
+  logic       fill_b4;
+  logic [3:0] flight_pins;
+
+  always_ff @(posedge clk) begin
+    pin_set <= phase_a ? in_set : d_set;
+  end
+
+  assign fill_b3 = ~phase_a & d_valid & d_fill;
+  assign fill_b4 = phase_a & d_valid & d_fill;
+
+  // A fill pins its line until its b4 read. Phase B sees it in b3, phase A sees
+  // the next fill in b2.
+  always_comb begin
+    flight_pins = 4'b0;
+    if (fill_b3 && d_set == pin_set) flight_pins[d_way] = 1'b1;
+    if (s2_fill && s2_set == pin_set) flight_pins[s2_fill_way] = 1'b1;
+  end
+
+  assign pins = entry_pins | buffer_pins | flight_pins;
+
+  // The release is registered and retried in the following phase B.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unpin_valid <= 1'b0;
+    end else begin
+      unpin_valid <= fill_b4 & ~pins[d_way];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unpin_set <= d_set;
+    unpin_way <= d_way;
   end
 
   // EVENTS
@@ -328,20 +378,53 @@ module bank_lookup (
     end
   end
 
+  // VICTIM CHECKS
+  // A victim is chosen in b2 by an allocation or in phase B by a retry. The spoiled
+  // flag follows a fill from its buffer to its b4 read and feeds only the checks.
+  logic hit_s2;
+  logic hit_d;
+  logic s2_spoiled;
+  logic d_spoiled;
+
+  assign victim_valid = (alloc & alloc_has_way) | retry_take;
+  assign victim_set = retry_take ? retry_set : s2_set;
+  assign victim_way = retry_take ? retry_way : alloc_way;
+  assign hit_s2 = victim_valid && s2_fill && victim_set == s2_set && victim_way == s2_fill_way;
+  assign hit_d = victim_valid && d_valid && d_fill && victim_set == d_set && victim_way == d_way;
+  assign victim_in_flight = hit_s2 | hit_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_spoiled <= 1'b0;
+      d_spoiled <= 1'b0;
+    end else begin
+      s2_spoiled <= fill_pop & pop_spoiled;
+      d_spoiled <= phase_a ? s2_spoiled | hit_s2 : d_spoiled | hit_d;
+    end
+  end
+
   // ASSERTIONS
-  a_alloc_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_line_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (d_valid && d_fill) |-> !(d_spoiled || hit_d))
+    else $error("fill return reads a line chosen as a victim after its push");
+
+  a_pin_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (~phase_a & in_valid) ? pin_set == in_set : (fill_b4 -> pin_set == d_set))
+    else $error("pinned ways compared for the wrong set");
+
+  a_alloc_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc |-> (free_q != 16'b0))
     else $error("allocation with no free miss entry");
 
-  a_one_hit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_lookup |-> $onehot0(hit_ways))
     else $error("block valid in two ways");
 
-  a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s2_lookup |-> $onehot0(match_now))
     else $error("two miss entries match one block");
 
-  a_lookup_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lookup_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (s2_lookup | s2_fill) |-> phase_a)
     else $error("compare outside phase A");
 

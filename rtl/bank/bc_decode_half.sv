@@ -1,4 +1,4 @@
-// Half of the BC1 to BC5 block decoder, texels 0 to 7 for HALF 0 and 8 to 15 for HALF 1.
+// Half of the BC1 to BC5 block decoder: the texels of one pin channel, 4H to 4H+3 and 4H+8 to 4H+11.
 module bc_decode_half #(
   parameter int HALF = 0
 ) (
@@ -12,7 +12,8 @@ module bc_decode_half #(
   output logic [255:0] out_texels
 );
 
-  localparam int FIRST_TEXEL = 8 * HALF;
+  localparam int NEAR_TEXEL = 4 * HALF;     // first texel of the data macro HALF
+  localparam int FAR_TEXEL = 4 * HALF + 8;  // first texel of the data macro HALF + 2
 
   localparam logic [2:0] FMT_BC1 = 3'd1;
   localparam logic [2:0] FMT_BC2 = 3'd2;
@@ -148,11 +149,11 @@ module bc_decode_half #(
     fmt_q <= in_fmt;
     transparent_q <= !four_colour;
     colour_palette_q <= colour_palette;
-    colour_index_q <= colour_word[32 + 2*FIRST_TEXEL +: 16];
+    colour_index_q <= {colour_word[32 + 2*FAR_TEXEL +: 8], colour_word[32 + 2*NEAR_TEXEL +: 8]};
     alpha_palette_q <= alpha_palette;
-    alpha_index_q[0] <= in_block[16 + 3*FIRST_TEXEL +: 24];
-    alpha_index_q[1] <= in_block[80 + 3*FIRST_TEXEL +: 24];
-    explicit_alpha_q <= in_block[4*FIRST_TEXEL +: 32];
+    alpha_index_q[0] <= {in_block[16 + 3*FAR_TEXEL +: 12], in_block[16 + 3*NEAR_TEXEL +: 12]};
+    alpha_index_q[1] <= {in_block[80 + 3*FAR_TEXEL +: 12], in_block[80 + 3*NEAR_TEXEL +: 12]};
+    explicit_alpha_q <= {in_block[4*FAR_TEXEL +: 16], in_block[4*NEAR_TEXEL +: 16]};
   end
 
   // TEXEL SELECT

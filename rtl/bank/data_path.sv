@@ -9,13 +9,9 @@ module data_path (
   // DECISION REGISTER, B3 AND B4
   input  logic         d_valid,
   input  logic         d_zero,
-  input  logic         d_fill,
   input  logic [5:0]   d_set,
   input  logic [1:0]   d_way,
   input  logic [10:0]  d_id,
-  input  logic [3:0]   d_entry,
-  output logic         sent_valid,
-  output logic [3:0]   sent_entry,
 
   // RETURN PORT
   output logic         rsp_valid,
@@ -164,14 +160,15 @@ module data_path (
     logic         read;
     logic [127:0] wdata;
 
+    // Macros 0 and 2 share the pin channel of the first decoder half, 1 and 3 that of the second.
     if (q < 2) begin : g_low
       assign write = low_valid;
       assign read = read_low;
-      assign wdata = low_texels[128*q +: 128];
+      assign wdata = q == 0 ? low_texels[127:0] : high_texels[127:0];
     end else begin : g_high
       assign write = high_write;
       assign read = read_high;
-      assign wdata = high_texels[128*(q-2) +: 128];
+      assign wdata = q == 2 ? low_texels[255:128] : high_texels[255:128];
     end
 
     sram_256x128 u_data (
@@ -192,8 +189,6 @@ module data_path (
 
   assign beat0_load = phase_a & d_valid;
   assign beat1_load = rsp_valid & ~rsp_beat;
-  assign sent_valid = phase_a & d_valid & d_fill;
-  assign sent_entry = d_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,11 +218,11 @@ module data_path (
   end
 
   // ASSERTIONS
-  a_fill_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_in_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     low_valid |-> phase_a)
     else $error("decoded line out of phase");
 
-  a_take_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     l2rsp_take |-> !phase_a)
     else $error("L2 return taken in phase A");
 

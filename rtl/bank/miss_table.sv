@@ -8,8 +8,11 @@ module miss_table (
   // LOOKUP SNAPSHOT, B1
   input  logic [33:0]  query_key,
   output logic [15:0]  key_match,
-  output logic [3:0]   pinned_ways,
   output logic [15:0]  free_entry,
+
+  // PINNED WAYS
+  input  logic [5:0]   pin_set,
+  output logic [3:0]   entry_pins,
 
   // LOOKUP DECISION, B2
   output logic [15:0]  matchable,
@@ -25,6 +28,9 @@ module miss_table (
   input  logic [5:0]   record_index,
 
   // WAY RETRY, PHASE B
+  input  logic         unpin_valid,
+  input  logic [5:0]   unpin_set,
+  input  logic [1:0]   unpin_way,
   output logic         retry_take,
   output logic [5:0]   retry_set,
   output logic [1:0]   retry_way,
@@ -38,10 +44,6 @@ module miss_table (
   input  logic         walk_step,
   input  logic [3:0]   walk_step_entry,
   input  logic [5:0]   walk_step_next,
-
-  // FILL RETURN SENT, B4
-  input  logic         sent_valid,
-  input  logic [3:0]   sent_entry,
 
   // L2 REQUEST
   output logic         l2req_valid,
@@ -66,7 +68,11 @@ module miss_table (
   // HOLD
   input  logic         records_low,
   output logic         req_hold,
-  output logic         stat_marked
+  output logic         stat_marked,
+
+  // VICTIM CHECKS
+  input  logic         victim_buffered,
+  input  logic         victim_in_flight
 );
 
   localparam logic [2:0] FREE     = 3'd0;
@@ -82,7 +88,6 @@ module miss_table (
   logic [1:0]  entry_way [16];
   logic [5:0]  head [16];
   logic [6:0]  walk_count [16];          // records still on the list
-  logic [6:0]  unsent_count [16];        // waiters not yet sent
   logic [15:0] marked;
 
   logic [15:0] active;
@@ -117,72 +122,48 @@ module miss_table (
   end
 
   // LOOKUP SNAPSHOT
-  logic [5:0] query_set;
-  logic [3:0] retry_pin;
-
-  assign query_set = query_key[5:0];
-  assign retry_pin = (retry_take && retry_set == query_set) ? 4'(1 << retry_way) : 4'b0;
-
   always_comb begin
-    pinned_ways = retry_pin;
     for (int e = 0; e < 16; e++) begin
       key_match[e] = entry_key[e] == query_key;
-      if (has_way[e] && entry_set[e] == query_set) pinned_ways[entry_way[e]] = 1'b1;
     end
   end
 
   assign free_entry = ~active & (active + 16'd1);
+
+  // PINNED WAYS
+  // A retry in this cycle has not yet reached the entry's way.
+  always_comb begin
+    entry_pins = (retry_take && retry_set == pin_set) ? 4'(1 << retry_way) : 4'b0;
+    for (int e = 0; e < 16; e++) begin
+      if (has_way[e] && entry_set[e] == pin_set) entry_pins[entry_way[e]] = 1'b1;
+    end
+  end
 
   // LOOKUP DECISION
   // An entry marked in this cycle is no longer matchable, so no waiter joins it late.
   assign matchable = active & ~draining & ~marked & ~{16{cfg_invalidate}};
 
   // WAY RETRY
-  logic       freed;
-  logic       freed_valid_q;
-  logic [5:0] freed_set_q;
-  logic [1:0] freed_way_q;
   logic [15:0] waiting;
   logic [15:0] retry_pick;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      waiting[e] = (state[e] == WAIT_WAY) && (entry_set[e] == freed_set_q);
+      waiting[e] = (state[e] == WAIT_WAY) && (entry_set[e] == unpin_set);
     end
   end
 
-  assign retry_pick = waiting & ~(waiting - 16'd1) & {16{freed_valid_q}};
+  assign retry_pick = waiting & ~(waiting - 16'd1) & {16{unpin_valid}};
   assign retry_take = |retry_pick;
-  assign retry_set = freed_set_q;
-  assign retry_way = freed_way_q;
-
-  assign freed = sent_valid && unsent_count[sent_entry] == 7'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      freed_valid_q <= 1'b0;
-    end else begin
-      freed_valid_q <= freed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    freed_set_q <= entry_set[sent_entry];
-    freed_way_q <= entry_way[sent_entry];
-  end
+  assign retry_set = unpin_set;
+  assign retry_way = unpin_way;
 
   // WALK CHOICE
-  logic [15:0] walk_ready;
+  // An entry leaves DRAIN with its last record, so every draining entry has one left.
   logic [15:0] walk_pick;
 
-  always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      walk_ready[e] = draining[e] && walk_count[e] != 7'd0;
-    end
-  end
-
-  assign walk_pick = walk_ready & ~(walk_ready - 16'd1);
-  assign walk_want = |walk_ready;
+  assign walk_pick = draining & ~(draining - 16'd1);
+  assign walk_want = |draining;
 
   always_comb begin
     walk_entry = 4'd0;
@@ -272,12 +253,17 @@ module miss_table (
   end
 
   // ENTRY UPDATE
+  // An entry is free once its last record is in a fill buffer. Its way stays
+  // pinned by the buffers until the last of those fills has been read.
+  logic        freed;
   logic [15:0] marked_next;
   logic [15:0] freed_entry;
 
+  assign freed = walk_step && walk_count[walk_step_entry] == 7'd1;
+
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      freed_entry[e] = freed && sent_entry == 4'(e);
+      freed_entry[e] = freed && walk_step_entry == 4'(e);
       marked_next[e] = marked[e];
       if (alloc_entry[e]) marked_next[e] = cfg_invalidate;
       else if (freed_entry[e]) marked_next[e] = 1'b0;
@@ -322,10 +308,10 @@ module miss_table (
     end
   end
 
-  // Head and counts take a new waiter in b3, with its record write, to keep them off
+  // Head and count take a new waiter in b3, with its record write, to keep them off
   // the compare. Nothing reads them in between, because an entry drains no earlier
-  // than b3 of its last merge. A free entry has both counts at zero, so allocation
-  // is an increment too.
+  // than b3 of its last merge. A free entry has a count of zero, so allocation is
+  // an increment too.
   logic [3:0]  taken_entry;
   logic [15:0] joined;
 
@@ -351,15 +337,11 @@ module miss_table (
 
   logic [6:0] walk_more [16];
   logic [6:0] walk_less [16];
-  logic [6:0] unsent_more [16];
-  logic [6:0] unsent_less [16];
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       walk_more[e] = walk_count[e] + 7'd1;
       walk_less[e] = walk_count[e] - 7'd1;
-      unsent_more[e] = unsent_count[e] + 7'd1;
-      unsent_less[e] = unsent_count[e] - 7'd1;
     end
   end
 
@@ -367,13 +349,10 @@ module miss_table (
     for (int e = 0; e < 16; e++) begin
       if (!rst_n) begin
         walk_count[e] <= 7'd0;
-        unsent_count[e] <= 7'd0;
-      end else begin
-        if (joined[e]) walk_count[e] <= walk_more[e];
-        else if (walk_step && walk_step_entry == 4'(e)) walk_count[e] <= walk_less[e];
-
-        if (joined[e]) unsent_count[e] <= unsent_more[e];
-        else if (sent_valid && sent_entry == 4'(e)) unsent_count[e] <= unsent_less[e];
+      end else if (joined[e]) begin
+        walk_count[e] <= walk_more[e];
+      end else if (walk_step && walk_step_entry == 4'(e)) begin
+        walk_count[e] <= walk_less[e];
       end
     end
   end
@@ -399,43 +378,51 @@ module miss_table (
   // ASSERTIONS
   logic [15:0] alloc_clash;
   logic [15:0] retry_clash;
+  logic [15:0] walk_live;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       alloc_clash[e] = has_way[e] && entry_set[e] == alloc_key[5:0] && entry_way[e] == alloc_way;
       retry_clash[e] = has_way[e] && entry_set[e] == retry_set && entry_way[e] == retry_way;
+      walk_live[e] = walk_count[e] != 7'd0;
     end
   end
 
-  a_victim_unpinned: assert property (@(posedge clk) disable iff (!rst_n)
-    ((alloc_entry != 16'b0) && alloc_has_way) |-> (alloc_clash == 16'b0))
-    else $error("victim way is pinned by a miss entry");
+  a_victim_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((alloc_entry != 16'b0) && alloc_has_way) |-> (alloc_clash == 16'b0 && !victim_buffered && !victim_in_flight))
+    else $error("victim way is pinned by a miss entry, a fill buffer or a fill in flight");
 
-  a_retry_unpinned: assert property (@(posedge clk) disable iff (!rst_n)
-    retry_take |-> (retry_clash == 16'b0))
-    else $error("retried way is pinned by a miss entry");
+  a_retry_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    retry_take |-> (retry_clash == 16'b0 && !victim_buffered && !victim_in_flight))
+    else $error("retried way is pinned by a miss entry, a fill buffer or a fill in flight");
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (alloc_entry & active) == 16'b0)
     else $error("allocation into an active miss entry");
 
-  a_merge_open: assert property (@(posedge clk) disable iff (!rst_n)
+  a_merge_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (merge_entry & (draining | marked | ~active)) == 16'b0)
     else $error("merge into a drained, marked or free miss entry");
 
-  a_return_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     l2rsp_take |-> state[l2rsp_entry] == WAIT_L2)
     else $error("L2 return for an entry not waiting for one");
 
-  a_sent_drain: assert property (@(posedge clk) disable iff (!rst_n)
-    sent_valid |-> (draining[sent_entry] && unsent_count[sent_entry] > walk_count[sent_entry]))
-    else $error("fill return sent for an entry that is not draining");
+  // The walk's record in flight is pinned through its entry, which stays in DRAIN
+  // until that record is pushed.
+  a_step_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    walk_step |-> (draining[walk_step_entry] && walk_count[walk_step_entry] != 7'd0))
+    else $error("walk step for an entry that is not draining");
 
-  a_join_open: assert property (@(posedge clk) disable iff (!rst_n)
+  a_drain_waiters: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (draining & ~walk_live) == 16'b0)
+    else $error("draining entry with no record left");
+
+  a_join_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (joined & ~active) == 16'b0)
     else $error("waiter joins a free miss entry");
 
-  a_free_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_count == 5'($countones(~active)))
     else $error("free entry count out of step");
 

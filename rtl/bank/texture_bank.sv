@@ -52,13 +52,18 @@ module texture_bank (
   logic [2:0]   in_sm;
   logic [33:0]  query_key;
   logic [15:0]  key_match;
-  logic [3:0]   pinned_ways;
   logic [15:0]  free_entry;
+  logic [5:0]   pin_set;
+  logic [3:0]   entry_pins;
+  logic [3:0]   buffer_pins;
+  logic         unpin_valid;
+  logic [5:0]   unpin_set;
+  logic [1:0]   unpin_way;
   logic         retry_take;
   logic [5:0]   retry_set;
   logic [1:0]   retry_way;
   logic         fill_pop;
-  logic [22:0]  fill_head;
+  logic [18:0]  fill_head;
   logic [15:0]  matchable;
   logic [15:0]  alloc_entry;
   logic         alloc_has_way;
@@ -74,13 +79,9 @@ module texture_bank (
   logic         records_low;
   logic         d_valid;
   logic         d_zero;
-  logic         d_fill;
   logic [5:0]   d_set;
   logic [1:0]   d_way;
   logic [10:0]  d_id;
-  logic [3:0]   d_entry;
-  logic         sent_valid;
-  logic [3:0]   sent_entry;
   logic         walk_want;
   logic [3:0]   walk_entry;
   logic [5:0]   walk_head;
@@ -92,7 +93,7 @@ module texture_bank (
   logic [7:0]   push_full;
   logic         push_valid;
   logic [2:0]   push_sm;
-  logic [22:0]  push_data;
+  logic [18:0]  push_data;
   logic         l2rsp_take;
   logic [2:0]   l2rsp_fmt;
   logic [3:0]   info_entry;
@@ -105,112 +106,130 @@ module texture_bank (
   logic [27:0]  tw_word;
   logic [3:0]   tw_entry;
   logic         tw_set_valid;
+  logic         victim_valid;
+  logic [5:0]   victim_set;
+  logic [1:0]   victim_way;
+  logic         victim_in_flight;
+  logic         victim_buffered;
+  logic         pop_spoiled;
 
   // The chains are stitched after placement.
   assign scan_out = 4'b0;
 
   bank_lookup u_lookup (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .cfg_invalidate (cfg_invalidate),
-    .slot_phase     (slot_phase),
-    .slot_sm        (slot_sm),
-    .slot_permit    (slot_permit),
-    .req_valid      (req_valid),
-    .req_id         (req_id),
-    .req_fmt        (req_fmt),
-    .req_addr       (req_addr),
-    .phase_a        (phase_a),
-    .in_valid       (in_valid),
-    .in_permit      (in_permit),
-    .in_sm          (in_sm),
-    .query_key      (query_key),
-    .key_match      (key_match),
-    .pinned_ways    (pinned_ways),
-    .free_entry     (free_entry),
-    .retry_take     (retry_take),
-    .retry_set      (retry_set),
-    .retry_way      (retry_way),
-    .fill_pop       (fill_pop),
-    .fill_head      (fill_head),
-    .matchable      (matchable),
-    .alloc_entry    (alloc_entry),
-    .alloc_has_way  (alloc_has_way),
-    .alloc_way      (alloc_way),
-    .alloc_key      (alloc_key),
-    .merge_entry    (merge_entry),
-    .record_take    (record_take),
-    .record_sm      (record_sm),
-    .record_id      (record_id),
-    .d_valid        (d_valid),
-    .d_zero         (d_zero),
-    .d_fill         (d_fill),
-    .d_set          (d_set),
-    .d_way          (d_way),
-    .d_id           (d_id),
-    .d_entry        (d_entry),
-    .tw_valid       (tw_valid),
-    .tw_set         (tw_set),
-    .tw_way         (tw_way),
-    .tw_word        (tw_word),
-    .tw_set_valid   (tw_set_valid),
-    .stat_hit       (stat_hit),
-    .stat_miss      (stat_miss),
-    .stat_merge     (stat_merge),
-    .stat_fill      (stat_fill)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_invalidate   (cfg_invalidate),
+    .slot_phase       (slot_phase),
+    .slot_sm          (slot_sm),
+    .slot_permit      (slot_permit),
+    .req_valid        (req_valid),
+    .req_id           (req_id),
+    .req_fmt          (req_fmt),
+    .req_addr         (req_addr),
+    .phase_a          (phase_a),
+    .in_valid         (in_valid),
+    .in_permit        (in_permit),
+    .in_sm            (in_sm),
+    .query_key        (query_key),
+    .key_match        (key_match),
+    .free_entry       (free_entry),
+    .retry_take       (retry_take),
+    .retry_set        (retry_set),
+    .retry_way        (retry_way),
+    .fill_pop         (fill_pop),
+    .fill_head        (fill_head),
+    .pin_set          (pin_set),
+    .entry_pins       (entry_pins),
+    .buffer_pins      (buffer_pins),
+    .unpin_valid      (unpin_valid),
+    .unpin_set        (unpin_set),
+    .unpin_way        (unpin_way),
+    .matchable        (matchable),
+    .alloc_entry      (alloc_entry),
+    .alloc_has_way    (alloc_has_way),
+    .alloc_way        (alloc_way),
+    .alloc_key        (alloc_key),
+    .merge_entry      (merge_entry),
+    .record_take      (record_take),
+    .record_sm        (record_sm),
+    .record_id        (record_id),
+    .d_valid          (d_valid),
+    .d_zero           (d_zero),
+    .d_set            (d_set),
+    .d_way            (d_way),
+    .d_id             (d_id),
+    .tw_valid         (tw_valid),
+    .tw_set           (tw_set),
+    .tw_way           (tw_way),
+    .tw_word          (tw_word),
+    .tw_set_valid     (tw_set_valid),
+    .victim_valid     (victim_valid),
+    .victim_set       (victim_set),
+    .victim_way       (victim_way),
+    .victim_in_flight (victim_in_flight),
+    .pop_spoiled      (pop_spoiled),
+    .stat_hit         (stat_hit),
+    .stat_miss        (stat_miss),
+    .stat_merge       (stat_merge),
+    .stat_fill        (stat_fill)
   );
 
   miss_table u_miss (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .cfg_invalidate  (cfg_invalidate),
-    .query_key       (query_key),
-    .key_match       (key_match),
-    .pinned_ways     (pinned_ways),
-    .free_entry      (free_entry),
-    .matchable       (matchable),
-    .alloc_entry     (alloc_entry),
-    .alloc_has_way   (alloc_has_way),
-    .alloc_way       (alloc_way),
-    .alloc_key       (alloc_key),
-    .merge_entry     (merge_entry),
-    .merge_head      (merge_head),
-    .record_write    (record_write),
-    .record_index    (record_index),
-    .retry_take      (retry_take),
-    .retry_set       (retry_set),
-    .retry_way       (retry_way),
-    .walk_want       (walk_want),
-    .walk_entry      (walk_entry),
-    .walk_head       (walk_head),
-    .walk_set        (walk_set),
-    .walk_way        (walk_way),
-    .walk_step       (walk_step),
-    .walk_step_entry (walk_step_entry),
-    .walk_step_next  (walk_step_next),
-    .sent_valid      (sent_valid),
-    .sent_entry      (sent_entry),
-    .l2req_valid     (l2req_valid),
-    .l2req_ready     (l2req_ready),
-    .l2req_entry     (l2req_entry),
-    .l2req_fmt       (l2req_fmt),
-    .l2req_addr      (l2req_addr),
-    .stat_l2req      (stat_l2req),
-    .l2rsp_take      (l2rsp_take),
-    .l2rsp_entry     (l2rsp_entry),
-    .l2rsp_fmt       (l2rsp_fmt),
-    .info_entry      (info_entry),
-    .info_set        (info_set),
-    .info_way        (info_way),
-    .info_word       (info_word),
-    .tw_valid        (tw_valid),
-    .tw_entry        (tw_entry),
-    .tw_set_valid    (tw_set_valid),
-    .records_low     (records_low),
-    .req_hold        (req_hold),
-    .stat_marked     (stat_marked)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_invalidate   (cfg_invalidate),
+    .query_key        (query_key),
+    .key_match        (key_match),
+    .free_entry       (free_entry),
+    .pin_set          (pin_set),
+    .entry_pins       (entry_pins),
+    .matchable        (matchable),
+    .alloc_entry      (alloc_entry),
+    .alloc_has_way    (alloc_has_way),
+    .alloc_way        (alloc_way),
+    .alloc_key        (alloc_key),
+    .merge_entry      (merge_entry),
+    .merge_head       (merge_head),
+    .record_write     (record_write),
+    .record_index     (record_index),
+    .unpin_valid      (unpin_valid),
+    .unpin_set        (unpin_set),
+    .unpin_way        (unpin_way),
+    .retry_take       (retry_take),
+    .retry_set        (retry_set),
+    .retry_way        (retry_way),
+    .walk_want        (walk_want),
+    .walk_entry       (walk_entry),
+    .walk_head        (walk_head),
+    .walk_set         (walk_set),
+    .walk_way         (walk_way),
+    .walk_step        (walk_step),
+    .walk_step_entry  (walk_step_entry),
+    .walk_step_next   (walk_step_next),
+    .l2req_valid      (l2req_valid),
+    .l2req_ready      (l2req_ready),
+    .l2req_entry      (l2req_entry),
+    .l2req_fmt        (l2req_fmt),
+    .l2req_addr       (l2req_addr),
+    .stat_l2req       (stat_l2req),
+    .l2rsp_take       (l2rsp_take),
+    .l2rsp_entry      (l2rsp_entry),
+    .l2rsp_fmt        (l2rsp_fmt),
+    .info_entry       (info_entry),
+    .info_set         (info_set),
+    .info_way         (info_way),
+    .info_word        (info_word),
+    .tw_valid         (tw_valid),
+    .tw_entry         (tw_entry),
+    .tw_set_valid     (tw_set_valid),
+    .records_low      (records_low),
+    .req_hold         (req_hold),
+    .stat_marked      (stat_marked),
+    .victim_buffered  (victim_buffered),
+    .victim_in_flight (victim_in_flight)
   );
 
   waiter_list u_waiters (
@@ -240,20 +259,27 @@ module texture_bank (
   );
 
   fill_return u_fill (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .phase_a      (phase_a),
-    .in_valid     (in_valid),
-    .in_permit    (in_permit),
-    .in_sm        (in_sm),
-    .pop          (fill_pop),
-    .pop_data     (fill_head),
-    .push_valid   (push_valid),
-    .push_sm      (push_sm),
-    .push_data    (push_data),
-    .push_full    (push_full),
-    .fill_pending (fill_pending)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .phase_a         (phase_a),
+    .in_valid        (in_valid),
+    .in_permit       (in_permit),
+    .in_sm           (in_sm),
+    .pop             (fill_pop),
+    .pop_data        (fill_head),
+    .push_valid      (push_valid),
+    .push_sm         (push_sm),
+    .push_data       (push_data),
+    .push_full       (push_full),
+    .pin_set         (pin_set),
+    .buffer_pins     (buffer_pins),
+    .victim_valid    (victim_valid),
+    .victim_set      (victim_set),
+    .victim_way      (victim_way),
+    .victim_buffered (victim_buffered),
+    .pop_spoiled     (pop_spoiled),
+    .fill_pending    (fill_pending)
   );
 
   data_path u_data (
@@ -264,13 +290,9 @@ module texture_bank (
     .slot_phase  (slot_phase),
     .d_valid     (d_valid),
     .d_zero      (d_zero),
-    .d_fill      (d_fill),
     .d_set       (d_set),
     .d_way       (d_way),
     .d_id        (d_id),
-    .d_entry     (d_entry),
-    .sent_valid  (sent_valid),
-    .sent_entry  (sent_entry),
     .rsp_valid   (rsp_valid),
     .rsp_beat    (rsp_beat),
     .rsp_id      (rsp_id),

@@ -23,7 +23,7 @@ module waiter_list (
   input  logic [7:0]   push_full,
   output logic         push_valid,
   output logic [2:0]   push_sm,
-  output logic [22:0]  push_data,        // {id, set, way, entry}
+  output logic [18:0]  push_data,        // {id, set, way}
   output logic         walk_step,
   output logic [3:0]   walk_step_entry,
   output logic [5:0]   walk_step_next
@@ -145,25 +145,25 @@ module waiter_list (
   // Pushes go in phase A only, so a fill buffer never sees a push and a pop together.
   assign push_sm = record_q[19:17];
   assign push_valid = phase_a & record_valid & ~push_full[push_sm];
-  assign push_data = {record_q[16:6], walk_set_q, walk_way_q, walk_entry_q};
+  assign push_data = {record_q[16:6], walk_set_q, walk_way_q};
   assign walk_step = push_valid;
   assign walk_step_entry = walk_entry_q;
   assign walk_step_next = record_q[5:0];
 
   // ASSERTIONS
-  a_record_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     record_valid |-> (record_q[20] && !free_map[walk_index]))
     else $error("walk read a free waiter record");
 
-  a_record_take_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_take_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     record_take |-> free_map[free_index])
     else $error("allocation with no free waiter record");
 
-  a_free_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_count == 7'($countones(free_map)))
     else $error("free record count out of step");
 
-  a_access_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_access_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_valid && phase_a))
     else $error("waiter record write in phase A");
 

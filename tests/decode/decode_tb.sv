@@ -203,7 +203,7 @@ module decode_tb;
     int source;
     bit expected;
     logic [511:0] got;
-    got = {high_texels, low_texels};
+    got = {high_texels[255:128], low_texels[255:128], high_texels[127:0], low_texels[127:0]};
     if (cycle >= 3 && !finished) begin
       source = issued[(cycle - 2) % HISTORY];
       expected = source >= 0 && !reset_in[(cycle - 2) % HISTORY] && !reset_in[(cycle - 1) % HISTORY];
