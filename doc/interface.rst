@@ -130,6 +130,11 @@ A slot closed for the hold or for a fill return still takes a return credit
 when SM K has one, so that the bank can send a fill return in it. Without
 it a bank on hold could never return the fills that free its entries.
 
+The station keeps one credit for every bank whose ``fill_pending`` bit for
+SM K is set. It announces a slot open, or gives a credit to a slot closed
+for the hold, only while it holds more credits than that. A waiting fill
+return therefore always gets the next credit of its SM.
+
 SM return
 ~~~~~~~~~
 
@@ -303,9 +308,10 @@ are reset by the same ``rst_n`` and ignore the cache's ports while it is
 low. The first slot is announced open at most 24 cycles after ``rst_n``
 rises; a request may be presented in it and is served normally.
 
-While the core is in reset, and for up to 64 ``clk`` cycles and 3
-``apb_clk`` cycles after ``rst_n`` rises, an access to a core register
-answers with ``pslverr`` at once. After that it is served normally.
+From 4 ``apb_clk`` cycles after ``rst_n`` falls until 64 ``clk`` cycles and
+3 ``apb_clk`` cycles after it rises, an access to a core register answers
+with ``pslverr`` at once. Outside these windows it is served normally, and
+an access that a core reset cuts completes with ``pslverr``.
 
 *APB reset alone* (``apb_rst_n`` low) clears the APB domain's registers and
 any access in progress, and does not disturb traffic or the core registers.

@@ -163,16 +163,16 @@ module apb_regs (
 
   // Sampled mid-cycle: pready rises at the edge that ends the setup phase, before
   // the master raises penable for the access phase.
-  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (!rst_n)
+  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (rst_n !== 1'b1)
     apb_pready |-> apb_psel && apb_penable);
 
-  a_one_completion: assert property (@(posedge apb_clk) disable iff (!rst_n)
+  a_one_completion: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
     apb_pready |=> !apb_pready);
 
-  a_request_after_release: assert property (@(posedge apb_clk) disable iff (!rst_n)
+  a_request_after_release: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
     $rose(req_q) |-> !$past(ack_sync));
 
-  a_held_under_request: assert property (@(posedge apb_clk) disable iff (!rst_n)
+  a_held_under_request: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
     req_q && $past(req_q) |-> $stable({write_q, index_q, control_q}));
 
 endmodule

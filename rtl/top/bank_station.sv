@@ -104,9 +104,11 @@ module bank_station (
     end
   end
 
+  // The fields load in every slot, valid or not, so that the valid from the
+  // hub mux ends at a register and not at the clock gate.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (!slot_phase_q && hub_req_valid),
+    .enable      (!slot_phase_q),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -210,6 +212,9 @@ module bank_station (
 
   // The bank may hand over a request while a place is free in the hub's
   // buffer for this bank. The credit comes back through a landing register.
+  // The payload register loads in every cycle, so that neither the bank's
+  // valid nor ready drives its 38 bits. The hub takes it only in the cycle
+  // after a transfer, when it holds the transferred request.
   logic [1:0]  l2req_credit_q;
   logic        l2req_ready_q;
   logic        l2req_credit_in_q;
@@ -236,9 +241,7 @@ module bank_station (
   end
 
   always_ff @(posedge clk) begin
-    if (l2req_take) begin
-      l2req_out_payload_q <= {l2req_entry, l2req_fmt, l2req_addr};
-    end
+    l2req_out_payload_q <= {l2req_entry, l2req_fmt, l2req_addr};
   end
 
   assign l2req_ready = l2req_ready_q;
@@ -291,13 +294,13 @@ module bank_station (
 
   // ASSERTIONS
 
-  a_l2req_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_l2req_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     l2req_credit_q <= L2REQ_CREDITS);
 
-  a_l2rsp_arrives_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_l2rsp_arrives_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hub_l2rsp_valid |-> !l2rsp_valid_q);
 
-  a_fill_with_permit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_with_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid && !rsp_beat |-> $past(slot_permit_q, 6) && $past(slot_phase_q, 6));
 
 endmodule

@@ -271,7 +271,7 @@ module core_regs (
 
   // ASSERTIONS
 
-  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> !active_q && !ack_q);
 
 endmodule

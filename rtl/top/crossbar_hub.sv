@@ -12,7 +12,7 @@ module crossbar_hub (
   output logic [7:0]        sm_rsp_beat,
   output logic [7:0][10:0]  sm_rsp_id,
   output logic [7:0][255:0] sm_rsp_data,
-  output logic [7:0]        sm_hold,              // per bank
+  output logic [7:0][7:0]   sm_hold,              // [sm][bank]
   output logic [7:0][7:0]   sm_fill_pending,      // [sm][bank]
 
   // bank stations, requests and returns
@@ -125,20 +125,54 @@ module crossbar_hub (
     assign in_data[k] = data_q;
   end
 
+  // SLOT SELECTS
+
+  // Every mux has its own one-hot select register with its own copy of the
+  // slot phase, reset with the slot counter and rotated at each slot, so that
+  // no register fans out across the hub. The return data are split into
+  // slices with a select copy each.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 256 / SLICES;
+
   // REQUEST MUX
 
   // In the first cycle of slot s+1 the inputs hold slot s, in which bank b
   // is paired with SM (b - s) mod 8.
   for (genvar b = 0; b < 8; b++) begin : g_request_mux
-    logic [2:0] source;
+    logic       select_phase_q;
+    logic [7:0] select_q;
+    logic [2:0] source_q;
 
-    assign source = 3'(b) - slot_q + 3'd1;
-    assign bank_req_valid[b] = in_valid_q[source];
-    assign bank_req_permit[b] = in_permit_q[source];
-    assign bank_req_sm[b] = source;
-    assign bank_req_id[b] = in_data[source][47:37];
-    assign bank_req_fmt[b] = in_data[source][36:34];
-    assign bank_req_addr[b] = in_data[source][33:3];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_phase_q <= 1'b0;
+        select_q <= 8'(1) << (3'(b) + 3'd1);
+        source_q <= 3'(b) + 3'd1;
+      end else begin
+        select_phase_q <= !select_phase_q;
+        if (select_phase_q) begin
+          select_q <= {select_q[0], select_q[7:1]};
+          source_q <= source_q - 3'd1;
+        end
+      end
+    end
+
+    always_comb begin
+      bank_req_valid[b] = 1'b0;
+      bank_req_permit[b] = 1'b0;
+      bank_req_id[b] = 11'd0;
+      bank_req_fmt[b] = 3'd0;
+      bank_req_addr[b] = 31'd0;
+      for (int k = 0; k < 8; k++) begin
+        bank_req_valid[b] |= select_q[k] & in_valid_q[k];
+        bank_req_permit[b] |= select_q[k] & in_permit_q[k];
+        bank_req_id[b] |= {11{select_q[k]}} & in_data[k][47:37];
+        bank_req_fmt[b] |= {3{select_q[k]}} & in_data[k][36:34];
+        bank_req_addr[b] |= {31{select_q[k]}} & in_data[k][33:3];
+      end
+    end
+
+    assign bank_req_sm[b] = source_q;
   end
 
   // ILLEGAL FORMATS
@@ -200,33 +234,66 @@ module crossbar_hub (
   logic [7:0] return_beat_q;
 
   for (genvar k = 0; k < 8; k++) begin : g_return_mux
-    logic [2:0]   source;
-    logic         return_clk;
-    logic [10:0]  return_id_q;
-    logic [255:0] return_data_q;
+    logic                   select_phase_q;
+    logic [SLICES-1:0][7:0] select_q;
+    logic                   valid;
+    logic                   beat;
+    logic [10:0]            id;
+    logic [255:0]           data;
+    logic                   return_clk;
+    logic [10:0]            return_id_q;
+    logic [255:0]           return_data_q;
 
-    assign source = slot_q + 3'd3 + 3'(k);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_phase_q <= 1'b0;
+        select_q <= {SLICES{8'(1) << (3'd3 + 3'(k))}};
+      end else begin
+        select_phase_q <= !select_phase_q;
+        if (select_phase_q) begin
+          for (int c = 0; c < SLICES; c++) begin
+            select_q[c] <= {select_q[c][6:0], select_q[c][7]};
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      valid = 1'b0;
+      beat = 1'b0;
+      id = 11'd0;
+      data = 256'd0;
+      for (int b = 0; b < 8; b++) begin
+        valid |= select_q[0][b] & bank_rsp_valid[b];
+        beat |= select_q[0][b] & bank_rsp_beat[b];
+        id |= {11{select_q[0][b]}} & bank_rsp_id[b];
+        for (int c = 0; c < SLICES; c++) begin
+          data[c*SLICE_BITS +: SLICE_BITS] |=
+            {SLICE_BITS{select_q[c][b]}} & bank_rsp_data[b][c*SLICE_BITS +: SLICE_BITS];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         return_valid_q[k] <= 1'b0;
         return_beat_q[k] <= 1'b0;
       end else begin
-        return_valid_q[k] <= bank_rsp_valid[source];
-        return_beat_q[k] <= bank_rsp_beat[source];
+        return_valid_q[k] <= valid;
+        return_beat_q[k] <= beat;
       end
     end
 
     clock_gate u_return_gate (
       .clk         (clk),
-      .enable      (bank_rsp_valid[source]),
+      .enable      (valid),
       .test_enable (test_enable),
       .gated_clk   (return_clk)
     );
 
     always_ff @(posedge return_clk) begin
-      return_id_q <= bank_rsp_id[source];
-      return_data_q <= bank_rsp_data[source];
+      return_id_q <= id;
+      return_data_q <= data;
     end
 
     assign sm_rsp_id[k] = return_id_q;
@@ -238,21 +305,26 @@ module crossbar_hub (
 
   // BANK STATUS FAN-OUT
 
-  logic [7:0]      hold_q;
+  // Each SM station and the east region take the hold from a register of
+  // their own, so that no hold register drives a net along the whole spine.
+  logic [7:0][7:0] hold_q;                  // [sm][bank]
+  logic [7:0]      east_hold_q;
   logic [7:0][7:0] fill_pending_q;          // [bank][sm]
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_q <= 8'd0;
+      hold_q <= '0;
+      east_hold_q <= 8'd0;
       fill_pending_q <= '0;
     end else begin
-      hold_q <= bank_hold;
+      hold_q <= {8{bank_hold}};
+      east_hold_q <= bank_hold;
       fill_pending_q <= bank_fill_pending;
     end
   end
 
   assign sm_hold = hold_q;
-  assign east_hold = hold_q;
+  assign east_hold = east_hold_q;
 
   for (genvar k = 0; k < 8; k++) begin : g_fill_pending
     for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -452,11 +524,24 @@ module crossbar_hub (
 
   // ASSERTIONS
 
-  a_east_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_east_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     east_credit_q <= EAST_CREDITS);
 
+  // The local selects must follow the slot counter.
+  for (genvar b = 0; b < 8; b++) begin : g_request_select_check
+    a_request_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      g_request_mux[b].select_q == 8'(1) << (3'(b) - slot_q + 3'd1)
+      && g_request_mux[b].source_q == 3'(b) - slot_q + 3'd1
+      && g_request_mux[b].select_phase_q == phase_q);
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_return_select_check
+    a_return_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      g_return_mux[k].select_q == {SLICES{8'(1) << (slot_q + 3'd3 + 3'(k))}});
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_l2req_check
-    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       bank_l2req_valid[b] |-> !l2req_full_q[b][l2req_write_q[b]]);
   end
 

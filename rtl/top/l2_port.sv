@@ -282,16 +282,16 @@ module l2_port (
 
   // ASSERTIONS
 
-  a_return_buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_return_buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     land_valid_q |-> !(&return_full_q));
 
-  a_bank_credit_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bank_credit_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (bank_credit_q & ~bank_busy_q) == 8'd0);
 
-  a_request_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_request_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hub_l2req_valid |-> !request_full_q[request_write_q]);
 
-  a_request_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     l2_req_valid && !l2_req_ready |=> l2_req_valid && $stable(l2_req_data));
 
 endmodule

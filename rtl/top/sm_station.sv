@@ -98,20 +98,31 @@ module sm_station #(
   logic       decide_open;
   logic       decide_permit;
 
+  logic [3:0] waiting_fills;
+  logic       credit_spare;
+
   assign decide_bank = slot_q + SM_INDEX + 3'd2;
   assign credit_free = credit_q != 4'd0;
+  assign waiting_fills = 4'($countones(fill_pending_q));
+  assign credit_spare = credit_q > waiting_fills;
 
+  // Credits that waiting fill returns need are kept for them. Without that, a station with
+  // one credit can hand it to the same unused slot every rotation, since the credit loop
+  // is as long as the rotation, and the fills never leave.
   always_comb begin
     decide_open = 1'b0;
     decide_permit = 1'b0;
     if (window_q != 5'd0) begin
       decide_open = 1'b0;
       decide_permit = 1'b0;
-    end else if (credit_free && (fill_pending_q[decide_bank] || hold_q[decide_bank])) begin
+    end else if (credit_free && fill_pending_q[decide_bank]) begin
+      decide_open = 1'b0;
+      decide_permit = 1'b1;
+    end else if (credit_spare && hold_q[decide_bank]) begin
       // A held slot still takes a credit: the bank can only leave its hold by sending fills.
       decide_open = 1'b0;
       decide_permit = 1'b1;
-    end else if (credit_free) begin
+    end else if (credit_spare) begin
       decide_open = 1'b1;
       decide_permit = 1'b1;
     end
@@ -231,20 +242,20 @@ module sm_station #(
 
   // ASSERTIONS
 
-  a_accept_open_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_accept_open_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     req_ready |-> phase_q && $past(req_open[3], 2) && $past(req_valid)
                   && $past(req_data[2:0]) == $past(req_open[2:0], 2));
 
-  a_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_q <= CREDITS);
 
-  a_return_in_permitted_position: assert property (@(posedge clk) disable iff (!rst_n)
+  a_return_in_permitted_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid_q && !phase_q |-> permit_history_q[5]);
 
-  a_return_beats: assert property (@(posedge clk) disable iff (!rst_n)
+  a_return_beats: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid_q |-> rsp_beat_q == phase_q);
 
-  a_return_pairs: assert property (@(posedge clk) disable iff (!rst_n)
+  a_return_pairs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid_q && !rsp_beat_q |=> rsp_valid_q && rsp_beat_q && rsp_id_q == $past(rsp_id_q));
 
 endmodule

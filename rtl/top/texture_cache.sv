@@ -173,7 +173,7 @@ module texture_cache (
   logic [7:0]        hub_rsp_beat;
   logic [7:0][10:0]  hub_rsp_id;
   logic [7:0][255:0] hub_rsp_data;
-  logic [7:0]        hub_hold;
+  logic [7:0][7:0]   hub_hold;              // [sm][bank]
   logic [7:0][7:0]   hub_fill_pending;      // [sm][bank]
 
   // hub and bank stations
@@ -375,7 +375,7 @@ module texture_cache (
       .hub_rsp_beat     (hub_rsp_beat[k]),
       .hub_rsp_id       (hub_rsp_id[k]),
       .hub_rsp_data     (hub_rsp_data[k]),
-      .hub_hold         (hub_hold),
+      .hub_hold         (hub_hold[k]),
       .hub_fill_pending (hub_fill_pending[k])
     );
   end
@@ -836,6 +836,16 @@ module texture_cache (
     .hub_l2rsp_credit  (east_l2rsp_credit)
   );
 
+  // STATUS RELAY
+
+  // The hold bits only feed STATUS, so they take an extra register half way
+  // between the hub and the core registers.
+  logic [7:0] east_hold_relay_q;
+
+  always_ff @(posedge clk) begin
+    east_hold_relay_q <= east_hold;
+  end
+
   core_regs u_core_regs (
     .clk           (clk),
     .rst_n         (east_rst_n),
@@ -845,7 +855,7 @@ module texture_cache (
     .stat_fill     (east_stat_fill),
     .stat_l2req    (east_stat_l2req),
     .stat_marked   (east_stat_marked),
-    .bank_hold     (east_hold),
+    .bank_hold     (east_hold_relay_q),
     .illegal_count (east_illegal_count),
     .illegal_valid (east_illegal_valid),
     .illegal_sm    (east_illegal_sm),
