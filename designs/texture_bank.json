@@ -47,7 +47,9 @@
       "tb/texture_cache_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [

@@ -1,0 +1,1380 @@
+`timescale 1ns/1ps
+
+module texture_cache_tb;
+
+  import bc_reference_pkg::*;
+  import bench_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.69;
+  real apb_period_ns = 8.0;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns * 0.5);
+    forever #(period_ns * 0.5) clk = ~clk;
+  end
+
+  // The APB clock starts off the core clock's grid, and 8 / 0.69 is not an integer.
+  initial begin
+    #1.13;
+    forever #(apb_period_ns * 0.5) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // SM PORTS
+  logic [3:0]   sm_req_open [SMS];
+  logic         sm_req_valid [SMS];
+  logic [47:0]  sm_req_data [SMS];
+  logic         sm_req_ready [SMS];
+  logic         sm_rsp_valid [SMS];
+  logic         sm_rsp_beat [SMS];
+  logic [10:0]  sm_rsp_id [SMS];
+  logic [255:0] sm_rsp_data [SMS];
+  logic         sm_rsp_credit [SMS];
+  logic         l1_idle [SMS];
+
+  // Inputs can be flipped between clock edges to look for combinational paths.
+  logic         flip_valid [SMS];
+  logic [47:0]  flip_data [SMS];
+  logic         flip_credit [SMS];
+  logic         dut_req_valid [SMS];
+  logic [47:0]  dut_req_data [SMS];
+  logic         dut_rsp_credit [SMS];
+
+  for (genvar k = 0; k < SMS; k++) begin : gen_sm
+    assign dut_req_valid[k] = sm_req_valid[k] ^ flip_valid[k];
+    assign dut_req_data[k] = sm_req_data[k] ^ flip_data[k];
+    assign dut_rsp_credit[k] = sm_rsp_credit[k] ^ flip_credit[k];
+
+    tb_l1_model #(.SM(k)) u_l1 (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .cycle      (cycle),
+      .req_open   (sm_req_open[k]),
+      .req_valid  (sm_req_valid[k]),
+      .req_data   (sm_req_data[k]),
+      .req_ready  (sm_req_ready[k]),
+      .rsp_valid  (sm_rsp_valid[k]),
+      .rsp_beat   (sm_rsp_beat[k]),
+      .rsp_id     (sm_rsp_id[k]),
+      .rsp_credit (sm_rsp_credit[k]),
+      .idle       (l1_idle[k])
+    );
+  end
+
+  // L2, APB AND TEST PORTS
+  logic [3:0]   cluster_id;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [47:0]  l2_req_data;
+  logic         l2_rsp_valid;
+  logic [6:0]   l2_rsp_tag;
+  logic [127:0] l2_rsp_data;
+  logic         l2_rsp_credit;
+  logic         l2_idle;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [36:0]  scan_out;
+
+  // DESIGN
+  texture_cache dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (37'd0),
+    .scan_out         (scan_out),
+    .sm0_req_open     (sm_req_open[0]),
+    .sm0_req_valid    (dut_req_valid[0]),
+    .sm0_req_data     (dut_req_data[0]),
+    .sm0_req_ready    (sm_req_ready[0]),
+    .sm0_rsp_valid    (sm_rsp_valid[0]),
+    .sm0_rsp_beat     (sm_rsp_beat[0]),
+    .sm0_rsp_id       (sm_rsp_id[0]),
+    .sm0_rsp_data     (sm_rsp_data[0]),
+    .sm0_rsp_credit   (dut_rsp_credit[0]),
+    .sm1_req_open     (sm_req_open[1]),
+    .sm1_req_valid    (dut_req_valid[1]),
+    .sm1_req_data     (dut_req_data[1]),
+    .sm1_req_ready    (sm_req_ready[1]),
+    .sm1_rsp_valid    (sm_rsp_valid[1]),
+    .sm1_rsp_beat     (sm_rsp_beat[1]),
+    .sm1_rsp_id       (sm_rsp_id[1]),
+    .sm1_rsp_data     (sm_rsp_data[1]),
+    .sm1_rsp_credit   (dut_rsp_credit[1]),
+    .sm2_req_open     (sm_req_open[2]),
+    .sm2_req_valid    (dut_req_valid[2]),
+    .sm2_req_data     (dut_req_data[2]),
+    .sm2_req_ready    (sm_req_ready[2]),
+    .sm2_rsp_valid    (sm_rsp_valid[2]),
+    .sm2_rsp_beat     (sm_rsp_beat[2]),
+    .sm2_rsp_id       (sm_rsp_id[2]),
+    .sm2_rsp_data     (sm_rsp_data[2]),
+    .sm2_rsp_credit   (dut_rsp_credit[2]),
+    .sm3_req_open     (sm_req_open[3]),
+    .sm3_req_valid    (dut_req_valid[3]),
+    .sm3_req_data     (dut_req_data[3]),
+    .sm3_req_ready    (sm_req_ready[3]),
+    .sm3_rsp_valid    (sm_rsp_valid[3]),
+    .sm3_rsp_beat     (sm_rsp_beat[3]),
+    .sm3_rsp_id       (sm_rsp_id[3]),
+    .sm3_rsp_data     (sm_rsp_data[3]),
+    .sm3_rsp_credit   (dut_rsp_credit[3]),
+    .sm4_req_open     (sm_req_open[4]),
+    .sm4_req_valid    (dut_req_valid[4]),
+    .sm4_req_data     (dut_req_data[4]),
+    .sm4_req_ready    (sm_req_ready[4]),
+    .sm4_rsp_valid    (sm_rsp_valid[4]),
+    .sm4_rsp_beat     (sm_rsp_beat[4]),
+    .sm4_rsp_id       (sm_rsp_id[4]),
+    .sm4_rsp_data     (sm_rsp_data[4]),
+    .sm4_rsp_credit   (dut_rsp_credit[4]),
+    .sm5_req_open     (sm_req_open[5]),
+    .sm5_req_valid    (dut_req_valid[5]),
+    .sm5_req_data     (dut_req_data[5]),
+    .sm5_req_ready    (sm_req_ready[5]),
+    .sm5_rsp_valid    (sm_rsp_valid[5]),
+    .sm5_rsp_beat     (sm_rsp_beat[5]),
+    .sm5_rsp_id       (sm_rsp_id[5]),
+    .sm5_rsp_data     (sm_rsp_data[5]),
+    .sm5_rsp_credit   (dut_rsp_credit[5]),
+    .sm6_req_open     (sm_req_open[6]),
+    .sm6_req_valid    (dut_req_valid[6]),
+    .sm6_req_data     (dut_req_data[6]),
+    .sm6_req_ready    (sm_req_ready[6]),
+    .sm6_rsp_valid    (sm_rsp_valid[6]),
+    .sm6_rsp_beat     (sm_rsp_beat[6]),
+    .sm6_rsp_id       (sm_rsp_id[6]),
+    .sm6_rsp_data     (sm_rsp_data[6]),
+    .sm6_rsp_credit   (dut_rsp_credit[6]),
+    .sm7_req_open     (sm_req_open[7]),
+    .sm7_req_valid    (dut_req_valid[7]),
+    .sm7_req_data     (dut_req_data[7]),
+    .sm7_req_ready    (sm_req_ready[7]),
+    .sm7_rsp_valid    (sm_rsp_valid[7]),
+    .sm7_rsp_beat     (sm_rsp_beat[7]),
+    .sm7_rsp_id       (sm_rsp_id[7]),
+    .sm7_rsp_data     (sm_rsp_data[7]),
+    .sm7_rsp_credit   (dut_rsp_credit[7]),
+    .l2_cluster_id    (cluster_id),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_ready     (l2_req_ready),
+    .l2_req_data      (l2_req_data),
+    .l2_rsp_valid     (l2_rsp_valid),
+    .l2_rsp_tag       (l2_rsp_tag),
+    .l2_rsp_data      (l2_rsp_data),
+    .l2_rsp_credit    (l2_rsp_credit),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // BENCH MODELS
+  tb_l2_model u_l2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_tag    (l2_rsp_tag),
+    .l2_rsp_data   (l2_rsp_data),
+    .l2_rsp_credit (l2_rsp_credit),
+    .idle          (l2_idle)
+  );
+
+  tb_apb_master u_apb (
+    .apb_clk   (apb_clk),
+    .apb_rst_n (apb_rst_n),
+    .psel      (apb_psel),
+    .penable   (apb_penable),
+    .pwrite    (apb_pwrite),
+    .paddr     (apb_paddr),
+    .pwdata    (apb_pwdata),
+    .prdata    (apb_prdata),
+    .pready    (apb_pready),
+    .pslverr   (apb_pslverr)
+  );
+
+  tb_scoreboard u_scoreboard (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .cluster_id    (cluster_id),
+    .req_open      (sm_req_open),
+    .req_valid     (dut_req_valid),
+    .req_data      (dut_req_data),
+    .req_ready     (sm_req_ready),
+    .rsp_valid     (sm_rsp_valid),
+    .rsp_beat      (sm_rsp_beat),
+    .rsp_id        (sm_rsp_id),
+    .rsp_data      (sm_rsp_data),
+    .rsp_credit    (dut_rsp_credit),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_tag    (l2_rsp_tag),
+    .l2_rsp_data   (l2_rsp_data),
+    .l2_rsp_credit (l2_rsp_credit)
+  );
+
+  // REGIONS OF THE BLOCK INDEX
+  localparam logic [33:0] LATENCY_BASE = 34'h0_1000_0000;
+  localparam logic [33:0] WALK_BASE = 34'h0_2000_0000;
+  localparam logic [33:0] RANDOM_BASE = 34'h0_3000_0000;
+  localparam logic [33:0] FOOTPRINT_BASE = 34'h0_4000_0000;
+  localparam logic [33:0] VECTOR_BASE = 34'h0_5000_0000;
+  localparam logic [33:0] EDGE_BASE = 34'h0_5000_1000;
+  localparam logic [33:0] FORMAT_RANDOM_BASE = 34'h0_5000_2000;
+  localparam logic [33:0] TWO_FORMAT_INDEX = 34'h0_5000_3003;
+  localparam logic [33:0] COLD_BASE = 34'h0_6000_0000;
+  localparam logic [33:0] COLUMN_BASE = 34'h0_6100_008D;   // bank 5, set 17
+  localparam logic [33:0] MERGE_BASE = 34'h0_7000_0000;
+  localparam logic [33:0] INVALIDATE_BASE = 34'h0_8000_0000;
+  localparam logic [33:0] FRESH_BASE = 34'h0_8100_0000;
+  localparam logic [33:0] RESET_BASE = 34'h0_9000_0000;
+  localparam logic [33:0] ILLEGAL_BASE = 34'h0_A000_0000;
+  localparam logic [33:0] RULES_BASE = 34'h0_B000_0000;
+  localparam logic [33:0] STARVE_BASE = 34'h0_C000_0000;
+
+  localparam logic [31:0] ERROR_FIELDS = 32'h87E0_07FF;
+
+  string test_name;
+  int unsigned seed;
+  logic [63:0] test_random;
+  bit status_polling;
+  bit status_poll_busy;
+  logic [7:0] status_holds_seen;
+  bit probing;
+  bit probe_busy;
+  int probes;
+
+  function automatic int unsigned test_draw(int unsigned range);
+    test_random = random_step(test_random);
+    return random_draw(test_random, range);
+  endfunction
+
+  // SETTINGS
+  function automatic void default_settings();
+    int credit_delay_max;
+    credit_delay_max = 4;
+    void'($value$plusargs("credit_delay_max=%d", credit_delay_max));
+    for (int k = 0; k < SMS; k++) begin
+      l1_config[k] = '{window: 16, max_outstanding: MAX_OUTSTANDING, credit_delay_min: 1,
+                       credit_delay_max: credit_delay_max, hold_credits: 0, break_percent: 0};
+      flip_valid[k] = 1'b0;
+      flip_data[k] = '0;
+      flip_credit[k] = 1'b0;
+    end
+    l2_latency = 150;
+    l2_jitter = 0;
+    l2_flight = 16;
+    l2_credit_delay = 0;
+    l2_ready_percent = 100;
+    l2_version = 0;
+  endfunction
+
+  // STREAMS
+  function automatic void push(int sm, logic [2:0] fmt, logic [33:0] addr);
+    request_t request;
+    request.fmt = fmt;
+    request.addr = addr;
+    request.fixed_id = 1'b0;
+    request.id = '0;
+    l1_stream[sm].push_back(request);
+  endfunction
+
+  function automatic void push_with_id(int sm, logic [2:0] fmt, logic [33:0] addr, logic [10:0] id);
+    request_t request;
+    request.fmt = fmt;
+    request.addr = addr;
+    request.fixed_id = 1'b1;
+    request.id = id;
+    l1_stream[sm].push_back(request);
+  endfunction
+
+  function automatic logic [2:0] format_of(logic [33:0] addr);
+    return 3'(1 + int'(addr[12:3]) % 5);
+  endfunction
+
+  function automatic int stream_total();
+    int total;
+    total = 0;
+    for (int k = 0; k < SMS; k++)
+      total += l1_stream[k].size();
+    return total;
+  endfunction
+
+  function automatic bit all_idle();
+    if (!l2_idle || !u_scoreboard.quiet())
+      return 0;
+    for (int k = 0; k < SMS; k++)
+      if (!l1_idle[k] || l1_stream[k].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(string what, int limit);
+    int waited;
+    int calm;
+    waited = 0;
+    calm = 0;
+    while (calm < 4) begin
+      @(posedge clk);
+      calm = all_idle() ? calm + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        report_error(cycle, $sformatf("%s: not drained after %0d cycles, %0d requests outstanding, %0d not yet presented",
+                                      what, limit, u_scoreboard.outstanding_count(), stream_total()));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic power_up();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (24) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    @(posedge apb_clk);
+    #(apb_period_ns * 0.41);
+    apb_rst_n = 1'b1;
+    // Core registers may answer pslverr for 64 clk and 3 apb_clk cycles after the core reset.
+    repeat (64) @(posedge clk);
+    repeat (3) @(posedge apb_clk);
+  endtask
+
+  // APB
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit error, output int waits);
+    bit completed;
+    u_apb.access(1'b0, address, 32'd0, data, error, waits, completed);
+    if (!completed)
+      report_error(cycle, $sformatf("apb: read of 0x%03h did not complete", address));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output bit error, output int waits);
+    logic [31:0] unused;
+    bit completed;
+    u_apb.access(1'b1, address, data, unused, error, waits, completed);
+    if (!completed)
+      report_error(cycle, $sformatf("apb: write of 0x%03h did not complete", address));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_read(address, data, error, waits);
+    if (error)
+      report_error(cycle, $sformatf("apb: read of 0x%03h answered pslverr", address));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    bit error;
+    int waits;
+    apb_write(address, data, error, waits);
+    if (error)
+      report_error(cycle, $sformatf("apb: write of 0x%03h answered pslverr", address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      report_error(cycle, $sformatf("apb_prdata: %s at 0x%03h, expected %08h under mask %08h, got %08h",
+                                    what, address, expected, mask, data));
+  endtask
+
+  // An access that must finish in its first access cycle.
+  task automatic expect_at_once(logic [11:0] address, bit error_expected, logic [31:0] expected, string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_read(address, data, error, waits);
+    if (error != error_expected || waits != 0)
+      report_error(cycle, $sformatf("apb: %s at 0x%03h, expected pslverr %0d in the first access cycle, got pslverr %0d after %0d wait cycles",
+                                    what, address, error_expected, error, waits));
+    if (!error_expected && data !== expected)
+      report_error(cycle, $sformatf("apb_prdata: %s, expected %08h, got %08h", what, expected, data));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] merges;
+    logic [31:0] fills;
+    logic [31:0] requests;
+    logic [31:0] illegal;
+
+    read_register(REG_HITS, hits);
+    read_register(REG_MISSES, misses);
+    read_register(REG_MERGES, merges);
+    read_register(REG_FILLS, fills);
+    read_register(REG_L2_REQUESTS, requests);
+    read_register(REG_ILLEGAL, illegal);
+    $display("counters: HITS %0d MISSES %0d MERGES %0d FILLS %0d L2_REQUESTS %0d ILLEGAL %0d", hits, misses, merges,
+             fills, requests, illegal);
+    $display("observed: hits %0d fill returns %0d L2 requests %0d L2 returns %0d L2 credits %0d illegal %0d",
+             u_scoreboard.hits, u_scoreboard.fills, u_scoreboard.l2_requests, u_scoreboard.l2_deliveries,
+             u_scoreboard.l2_credits, u_scoreboard.accepted_illegal);
+
+    if (longint'(hits) != u_scoreboard.hits)
+      report_error(cycle, $sformatf("HITS: %0d, expected %0d legal hits seen at the ports", hits, u_scoreboard.hits));
+    if (longint'(fills) != u_scoreboard.fills)
+      report_error(cycle, $sformatf("FILLS: %0d, expected %0d fill returns seen", fills, u_scoreboard.fills));
+    if (longint'(misses) + longint'(merges) != u_scoreboard.fills)
+      report_error(cycle, $sformatf("MISSES + MERGES: %0d, expected one for each of %0d fill returns",
+                                    misses + merges, u_scoreboard.fills));
+    if (longint'(requests) != u_scoreboard.l2_requests)
+      report_error(cycle, $sformatf("L2_REQUESTS: %0d, expected %0d seen on l2_req", requests, u_scoreboard.l2_requests));
+    if (misses != requests)
+      report_error(cycle, $sformatf("MISSES: %0d, expected one L2 request for each, %0d", misses, requests));
+    if (longint'(illegal) != u_scoreboard.accepted_illegal)
+      report_error(cycle, $sformatf("ILLEGAL: %0d, expected %0d", illegal, u_scoreboard.accepted_illegal));
+  endtask
+
+  task automatic poll_status();
+    logic [31:0] data;
+    status_poll_busy = 1;
+    while (status_polling) begin
+      read_register(REG_STATUS, data);
+      status_holds_seen |= data[15:8];
+    end
+    status_poll_busy = 0;
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    for (int b = 0; b < BANKS; b++)
+      push(0, FMT_BC1, LATENCY_BASE + 34'(b));
+    wait_drained("one line in every bank", 2000);
+
+    for (int k = 0; k < SMS; k++)
+      for (int b = 0; b < BANKS; b++)
+        push(k, FMT_BC1, LATENCY_BASE + 34'(b));
+    wait_drained("one hit on every pair", 2000);
+
+    for (int k = 0; k < SMS; k++)
+      for (int b = 0; b < BANKS; b++)
+        if (u_scoreboard.pair_hits[k][b] == 0)
+          report_error(cycle, $sformatf("latency: no hit seen from sm%0d to bank %0d", k, b));
+    if (u_scoreboard.must_hits < SMS * BANKS)
+      report_error(cycle, $sformatf("latency: %0d of %0d pairs hit a known resident line", u_scoreboard.must_hits, SMS * BANKS));
+    $display("FIGURE max_hit_latency %0d", u_scoreboard.max_hit_latency);
+    check_counters();
+  endtask
+
+  // WORKLOAD
+  function automatic void push_span(int sm, int span);
+    for (int b = 0; b < BANKS; b++)
+      push(sm, 3'(1 + span % 5), WALK_BASE + 34'(8 * span + b));
+  endfunction
+
+  // From its fourth step on, an SM reads ten spans that other SMs fetched two
+  // or three steps earlier, and the eight blocks of its own new span replace
+  // one block in each of eight of them, so that 10% miss and the misses of
+  // different SMs reach a bank in different rotations.
+  function automatic void build_walk(int steps);
+    for (int k = 0; k < SMS; k++)
+      for (int n = 0; n < steps; n++) begin
+        if (n < 3) begin
+          push_span(k, 8 * n + k);
+          continue;
+        end
+        for (int r = 0; r < 10; r++) begin
+          int old_span;
+          old_span = r < 8 ? 8 * (n - 2) + r : 8 * (n - 3) + (k + r - 8) % 8;
+          for (int b = 0; b < BANKS; b++) begin
+            int span;
+            span = (b + k) % 10 == r ? 8 * n + k : old_span;
+            push(k, 3'(1 + span % 5), WALK_BASE + 34'(8 * span + b));
+          end
+        end
+      end
+  endfunction
+
+  // Random blocks of a 1024-block window that slides by one block for every
+  // ten requests of the cluster.
+  function automatic void build_random(logic [33:0] base, int per_sm);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < per_sm; i++) begin
+        logic [33:0] addr;
+        addr = base + 34'((i * 8) / 10) + 34'(test_draw(1024));
+        push(k, format_of(addr), addr);
+      end
+  endfunction
+
+  function automatic logic [33:0] footprint_block(int x, int y);
+    return FOOTPRINT_BASE + 34'(((y / 8) * 4 + x / 8) * 64 + (y % 8) * 8 + x % 8);
+  endfunction
+
+  // 2x2 footprints in a block-linear texture 32 blocks wide, in rows that
+  // advance so that a tenth of the blocks are new.
+  function automatic void build_footprint(int per_sm);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < per_sm; i++) begin
+        int x;
+        int y;
+        x = int'(test_draw(31));
+        y = i / 10 + int'(test_draw(7));
+        push(k, FMT_BC3, footprint_block(x, y));
+        push(k, FMT_BC3, footprint_block(x + 1, y));
+        push(k, FMT_BC3, footprint_block(x, y + 1));
+        push(k, FMT_BC3, footprint_block(x + 1, y + 1));
+      end
+  endfunction
+
+  task automatic measure(string name, int warm, int length, output real rate);
+    longint blocks_start;
+    longint fills_start;
+    longint open_start;
+    longint closed_start;
+    longint used_start;
+    longint fills_closed_start;
+    longint blocks;
+    longint fills;
+
+    repeat (warm) @(posedge clk);
+    blocks_start = u_scoreboard.blocks_returned;
+    fills_start = u_scoreboard.fills;
+    open_start = u_scoreboard.slots_open;
+    closed_start = u_scoreboard.slots_closed;
+    used_start = u_scoreboard.slots_used;
+    fills_closed_start = u_scoreboard.fills_in_closed;
+    repeat (length) @(posedge clk);
+    blocks = u_scoreboard.blocks_returned - blocks_start;
+    fills = u_scoreboard.fills - fills_start;
+    $display("%s: slots %0d open (%0d used), %0d closed (%0d carried a fill)", name, u_scoreboard.slots_open - open_start,
+             u_scoreboard.slots_used - used_start, u_scoreboard.slots_closed - closed_start,
+             u_scoreboard.fills_in_closed - fills_closed_start);
+
+    for (int k = 0; k < SMS; k++)
+      if (l1_stream[k].size() == 0)
+        report_error(cycle, $sformatf("%s: sm%0d ran out of requests inside the measurement window", name, k));
+    rate = real'(blocks) / real'(length);
+    $display("%s: %0d blocks in %0d cycles, %.3f lines per cycle, %.1f%% fill returns", name, blocks, length, rate,
+             blocks == 0 ? 0.0 : 100.0 * real'(fills) / real'(blocks));
+  endtask
+
+  task automatic run_workload();
+    real walk_rate;
+    real random_rate;
+    real footprint_rate;
+    int walk_steps;
+    int measure_cycles;
+
+    walk_steps = 24;
+    measure_cycles = 3000;
+    void'($value$plusargs("walk_steps=%d", walk_steps));
+    void'($value$plusargs("measure_cycles=%d", measure_cycles));
+
+    build_walk(walk_steps);
+    measure("walk", 800, measure_cycles, walk_rate);
+    wait_drained("walk", 20000);
+
+    for (int i = 0; i < 1024; i++)
+      push(i % SMS, format_of(RANDOM_BASE + 34'(i)), RANDOM_BASE + 34'(i));
+    wait_drained("random-bank warm-up", 20000);
+    build_random(RANDOM_BASE, 700);
+    measure("random", 500, 1200, random_rate);
+    wait_drained("random banks", 20000);
+
+    for (int i = 0; i < 256; i++)
+      push(i % SMS, FMT_BC3, footprint_block(i % 32, i / 32));
+    wait_drained("footprint warm-up", 20000);
+    build_footprint(200);
+    measure("footprint", 500, 1200, footprint_rate);
+    wait_drained("footprints", 20000);
+
+    if (u_scoreboard.hits == 0)
+      report_error(cycle, "workload: no hit measured");
+    $display("FIGURE lines_per_cycle %.3f", walk_rate);
+    $display("FIGURE max_hit_latency %0d", u_scoreboard.max_hit_latency);
+    $display("FIGURE lines_per_cycle_random %.3f", random_rate);
+    $display("FIGURE lines_per_cycle_footprint %.3f", footprint_rate);
+    $display("FIGURE cycles %0d", cycle);
+    check_counters();
+  endtask
+
+  // FORMATS
+  function automatic void colour_edge(int n, output logic [15:0] c0, output logic [15:0] c1);
+    case (n)
+      0: begin c0 = 16'h0000; c1 = 16'h0000; end
+      1: begin c0 = 16'hFFFF; c1 = 16'hFFFF; end
+      2: begin c0 = 16'hFFFF; c1 = 16'h0000; end
+      3: begin c0 = 16'h0000; c1 = 16'hFFFF; end
+      4: begin c0 = 16'h7BF0; c1 = 16'h7BEF; end
+      default: begin c0 = 16'h7BEF; c1 = 16'h7BF0; end
+    endcase
+  endfunction
+
+  function automatic void alpha_edge(int n, output logic [7:0] a0, output logic [7:0] a1);
+    case (n)
+      0: begin a0 = 8'h00; a1 = 8'h00; end
+      1: begin a0 = 8'hFF; a1 = 8'hFF; end
+      2: begin a0 = 8'hFF; a1 = 8'h00; end
+      3: begin a0 = 8'h00; a1 = 8'hFF; end
+      4: begin a0 = 8'h80; a1 = 8'h7F; end
+      default: begin a0 = 8'h7F; a1 = 8'h80; end
+    endcase
+  endfunction
+
+  task automatic load_decode_vectors(output int cases);
+    logic [31:0] words [0:1023];
+    int position;
+
+    for (int i = 0; i < 1024; i++)
+      words[i] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/decode_vectors.hex", words);
+    cases = int'(words[0]);
+    if (cases < 1 || cases > 40 || words[1 + 21 * cases] !== 32'hE0D0_E0D0) begin
+      report_error(cycle, "formats: tests/cases/decode_vectors.hex missing or malformed");
+      cases = 0;
+      return;
+    end
+
+    for (int v = 0; v < cases; v++) begin
+      logic [2:0] fmt;
+      logic [127:0] raw;
+      logic [511:0] decoded;
+
+      position = 1 + 21 * v;
+      fmt = words[position][2:0];
+      raw = {words[position + 1], words[position + 2], words[position + 3], words[position + 4]};
+      decoded = decode_block(fmt, raw);
+      for (int t = 0; t < 16; t++)
+        if (decoded[32 * t +: 32] !== words[position + 5 + t])
+          report_error(cycle, $sformatf("reference decoder: case %0d (fmt %0d) texel %0d, expected %08h, decoded %08h",
+                                        v, fmt, t, words[position + 5 + t], decoded[32 * t +: 32]));
+      special_block[key_of(fmt, VECTOR_BASE + 34'(v))] = raw;
+      push(v % SMS, fmt, VECTOR_BASE + 34'(v));
+    end
+  endtask
+
+  task automatic run_formats();
+    int cases;
+    int order_count [6][4];
+    int pushed;
+    block_key_t key;
+
+    load_decode_vectors(cases);
+
+    // edge endpoints in every format
+    pushed = 0;
+    for (int f = 1; f <= 5; f++)
+      for (int e = 0; e < 6; e++) begin
+        logic [127:0] raw;
+        logic [15:0] c0;
+        logic [15:0] c1;
+        logic [7:0] a0;
+        logic [7:0] a1;
+        logic [33:0] addr;
+
+        raw = {mix64(64'(f * 100 + e)), mix64(64'(f * 100 + e + 50))};
+        colour_edge(e, c0, c1);
+        alpha_edge(e, a0, a1);
+        case (f)
+          1: raw[31:0] = {c1, c0};
+          2: raw[95:64] = {c1, c0};
+          3: begin
+            raw[95:64] = {c1, c0};
+            raw[15:0] = {a1, a0};
+          end
+          4: raw[15:0] = {a1, a0};
+          default: begin
+            raw[15:0] = {a1, a0};
+            alpha_edge((e + 3) % 6, a0, a1);
+            raw[79:64] = {a1, a0};
+          end
+        endcase
+        addr = EDGE_BASE + 34'(pushed);
+        special_block[key_of(3'(f), addr)] = raw;
+        push(pushed % SMS, 3'(f), addr);
+        pushed++;
+      end
+
+    // random contents, both palette orders
+    for (int f = 1; f <= 5; f++)
+      for (int i = 0; i < 24; i++)
+        push(int'(test_draw(SMS)), 3'(f), FORMAT_RANDOM_BASE + 34'(64 * f + i));
+    wait_drained("format blocks", 6000);
+
+    for (int f = 0; f < 6; f++)
+      for (int b = 0; b < 4; b++)
+        order_count[f][b] = 0;
+    for (int f = 1; f <= 5; f++) begin
+      for (int i = 0; i < 24 + pushed; i++) begin
+        logic [127:0] raw;
+        logic [63:0] colour;
+        logic [63:0] alpha;
+        raw = i < 24 ? l2_block(3'(f), FORMAT_RANDOM_BASE + 34'(64 * f + i), 0)
+                     : l2_block(3'(f), EDGE_BASE + 34'(i - 24), 0);
+        if (i >= 24 && !special_block.exists(key_of(3'(f), EDGE_BASE + 34'(i - 24))))
+          continue;
+        colour = f == 1 ? raw[63:0] : raw[127:64];
+        alpha = f == 5 ? raw[127:64] : raw[63:0];
+        if (f <= 3)
+          order_count[f][colour[15:0] > colour[31:16] ? 0 : 1]++;
+        if (f >= 3)
+          order_count[f][alpha[7:0] > alpha[15:8] ? 2 : 3]++;
+      end
+      for (int b = 0; b < 4; b++)
+        if (((f <= 3 && b < 2) || (f >= 3 && b >= 2)) && order_count[f][b] == 0)
+          report_error(cycle, $sformatf("formats: no block of format %0d with %s", f,
+                                        b == 0 ? "c0 > c1" : b == 1 ? "c0 <= c1" : b == 2 ? "a0 > a1" : "a0 <= a1"));
+    end
+
+    // one index read in two formats
+    push(0, FMT_BC1, TWO_FORMAT_INDEX);
+    wait_drained("first format of one index", 2000);
+    push(1, FMT_BC3, TWO_FORMAT_INDEX);
+    wait_drained("second format of one index", 2000);
+    key = key_of(FMT_BC3, TWO_FORMAT_INDEX);
+    if (u_scoreboard.fetch_count(key) != 1)
+      report_error(cycle, $sformatf("formats: %0d fetches of %s after reading the index as BC1 and BC3, expected 1",
+                                    u_scoreboard.fetch_count(key), key_text(key)));
+    push(2, FMT_BC1, TWO_FORMAT_INDEX);
+    push(3, FMT_BC3, TWO_FORMAT_INDEX);
+    push(4, FMT_BC2, TWO_FORMAT_INDEX);
+    push(5, FMT_BC4, TWO_FORMAT_INDEX);
+    push(6, FMT_BC5, TWO_FORMAT_INDEX);
+    wait_drained("one index in five formats", 2000);
+    for (int f = 1; f <= 5; f++)
+      if (u_scoreboard.fetch_count(key_of(3'(f), TWO_FORMAT_INDEX)) == 0)
+        report_error(cycle, $sformatf("formats: index 0x%09h never fetched as format %0d", TWO_FORMAT_INDEX, f));
+    check_counters();
+  endtask
+
+  // COLD START AND PINNED SET
+  task automatic check_column(int blocks);
+    int max_pinned;
+    longint max_wait;
+
+    max_pinned = 0;
+    foreach (u_scoreboard.fetch_log[f]) begin
+      block_key_t x;
+      int pinned;
+      x = u_scoreboard.fetch_log[f].key;
+      if (x[33:0] < COLUMN_BASE || x[8:0] != COLUMN_BASE[8:0])
+        continue;
+      pinned = 0;
+      for (int j = 0; j < blocks; j++) begin
+        block_key_t y;
+        longint issue_y;
+        longint next_y;
+        y = key_of(FMT_BC1, COLUMN_BASE + 34'(512 * j));
+        if (y == x)
+          continue;
+        issue_y = -1;
+        next_y = 64'h7FFF_FFFF_FFFF_FFFF;
+        foreach (u_scoreboard.fetch_log[g])
+          if (u_scoreboard.fetch_log[g].key == y && u_scoreboard.fetch_log[g].issue < u_scoreboard.fetch_log[f].issue)
+            issue_y = u_scoreboard.fetch_log[g].issue;
+        if (issue_y < 0)
+          continue;
+        foreach (u_scoreboard.fetch_log[g])
+          if (u_scoreboard.fetch_log[g].key == y && u_scoreboard.fetch_log[g].issue > issue_y && u_scoreboard.fetch_log[g].issue < next_y)
+            next_y = u_scoreboard.fetch_log[g].issue;
+        foreach (u_scoreboard.return_log[r])
+          if (u_scoreboard.return_log[r].key == y && !u_scoreboard.return_log[r].hit
+              && u_scoreboard.return_log[r].first_beat > u_scoreboard.fetch_log[f].issue + 24
+              && u_scoreboard.return_log[r].first_beat < next_y) begin
+            pinned++;
+            break;
+          end
+      end
+      if (pinned >= 4)
+        report_error(u_scoreboard.fetch_log[f].issue,
+                     $sformatf("l2_req: %s fetched while %0d other lines of its set still had waiters to serve",
+                               key_text(x), pinned));
+      if (pinned > max_pinned)
+        max_pinned = pinned;
+    end
+
+    max_wait = 0;
+    for (int j = 0; j < blocks; j++) begin
+      block_key_t y;
+      longint first_accept;
+      longint first_issue;
+      y = key_of(FMT_BC1, COLUMN_BASE + 34'(512 * j));
+      first_accept = -1;
+      first_issue = -1;
+      foreach (u_scoreboard.return_log[r])
+        if (u_scoreboard.return_log[r].key == y && (first_accept < 0 || u_scoreboard.return_log[r].accept < first_accept))
+          first_accept = u_scoreboard.return_log[r].accept;
+      foreach (u_scoreboard.fetch_log[g])
+        if (u_scoreboard.fetch_log[g].key == y && first_issue < 0)
+          first_issue = u_scoreboard.fetch_log[g].issue;
+      if (first_accept >= 0 && first_issue >= 0 && first_issue - first_accept > max_wait)
+        max_wait = first_issue - first_accept;
+    end
+    $display("column walk: at most %0d other lines pinned at a fetch, longest wait from request to fetch %0d cycles",
+             max_pinned, max_wait);
+    if (max_wait < 100)
+      report_error(cycle, $sformatf("column walk: no miss waited for a way (longest wait %0d cycles)", max_wait));
+  endtask
+
+  task automatic run_cold();
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 150; i++)
+        push(k, 3'(1 + test_draw(5)), COLD_BASE + 34'((k * 1024 + i) * 8) + 34'(test_draw(8)));
+    status_holds_seen = '0;
+    status_polling = 1;
+    wait (status_poll_busy);
+    wait_drained("cold start", 20000);
+    status_polling = 0;
+    wait (!status_poll_busy);
+    $display("cold start: STATUS showed holds %08b", status_holds_seen);
+    if (status_holds_seen == '0)
+      report_error(cycle, "STATUS: no bank showed req_hold during a cold start with 192 misses outstanding");
+
+    u_scoreboard.logging = 1;
+    u_scoreboard.return_log.delete();
+    u_scoreboard.fetch_log.delete();
+    for (int k = 0; k < SMS; k++)
+      for (int j = 0; j < 20; j++)
+        push(k, FMT_BC1, COLUMN_BASE + 34'(512 * ((j + 2 * k) % 20)));
+    wait_drained("column walk", 20000);
+    check_column(20);
+    check_counters();
+  endtask
+
+  // MERGES
+  function automatic int returns_of(block_key_t key, bit hit_wanted);
+    int total;
+    total = 0;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].key == key && u_scoreboard.return_log[r].hit == hit_wanted)
+        total++;
+    return total;
+  endfunction
+
+  task automatic run_merge();
+    block_key_t key;
+    longint issue;
+    longint first_hit;
+    longint last_fill;
+    int hits_while_draining;
+    int waited;
+
+    u_scoreboard.logging = 1;
+
+    // eight SMs miss on one block, one of them three times with one id
+    key = key_of(FMT_BC2, MERGE_BASE + 34'd2);
+    for (int i = 0; i < 3; i++)
+      push_with_id(0, FMT_BC2, MERGE_BASE + 34'd2, 11'h123);
+    for (int k = 1; k < SMS; k++)
+      push(k, FMT_BC2, MERGE_BASE + 34'd2);
+    wait_drained("eight SMs on one block", 3000);
+    if (u_scoreboard.fetch_count(key) != 1)
+      report_error(cycle, $sformatf("merge: %0d fetches of %s, expected 1", u_scoreboard.fetch_count(key), key_text(key)));
+    if (returns_of(key, 0) + returns_of(key, 1) != 10)
+      report_error(cycle, $sformatf("merge: %0d returns of %s, expected 10", returns_of(key, 0) + returns_of(key, 1), key_text(key)));
+
+    // requests in every slot of the bank around the fill
+    key = key_of(FMT_BC3, MERGE_BASE + 34'h205);
+    push(0, FMT_BC3, MERGE_BASE + 34'h205);
+    waited = 0;
+    while (u_scoreboard.fetch_count(key) == 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    issue = u_scoreboard.fetch_log[$].issue;
+    while (cycle < issue + longint'(l2_latency) - 40)
+      @(posedge clk);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 7; i++)
+        push(k, FMT_BC3, MERGE_BASE + 34'h205);
+    wait_drained("requests around a fill", 3000);
+    if (u_scoreboard.fetch_count(key) != 1)
+      report_error(cycle, $sformatf("merge: %0d fetches of %s, expected 1", u_scoreboard.fetch_count(key), key_text(key)));
+    first_hit = -1;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].key == key && u_scoreboard.return_log[r].hit
+          && (first_hit < 0 || u_scoreboard.return_log[r].accept < first_hit))
+        first_hit = u_scoreboard.return_log[r].accept;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].key == key && !u_scoreboard.return_log[r].hit && first_hit >= 0
+          && u_scoreboard.return_log[r].accept > first_hit)
+        report_error(u_scoreboard.return_log[r].accept,
+                     $sformatf("sm%0d: request for %s accepted after a hit on it was merged, not hit",
+                               u_scoreboard.return_log[r].sm, key_text(key)));
+    $display("merge: around the fill %0d requests merged and %0d hit", returns_of(key, 0), returns_of(key, 1));
+    if (returns_of(key, 0) < 2 || returns_of(key, 1) < 1)
+      report_error(cycle, "merge: the requests did not straddle the fill");
+
+    // hits while the waiters of the line still drain
+    key = key_of(FMT_BC5, MERGE_BASE + 34'h406);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 3; i++)
+        if (k == 0)
+          push_with_id(0, FMT_BC5, MERGE_BASE + 34'h406, 11'h2B2);
+        else
+          push(k, FMT_BC5, MERGE_BASE + 34'h406);
+    waited = 0;
+    while (returns_of(key, 0) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 3; i++)
+        push(k, FMT_BC5, MERGE_BASE + 34'h406);
+    wait_drained("hits while waiters drain", 3000);
+    last_fill = -1;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].key == key && !u_scoreboard.return_log[r].hit
+          && u_scoreboard.return_log[r].first_beat > last_fill)
+        last_fill = u_scoreboard.return_log[r].first_beat;
+    hits_while_draining = 0;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].key == key && u_scoreboard.return_log[r].hit && u_scoreboard.return_log[r].accept < last_fill)
+        hits_while_draining++;
+    $display("merge: %0d hits accepted while fill returns of the line were still due", hits_while_draining);
+    if (hits_while_draining == 0)
+      report_error(cycle, "merge: no request hit while the line's waiters drained");
+    if (u_scoreboard.fetch_count(key) != 1)
+      report_error(cycle, $sformatf("merge: %0d fetches of %s, expected 1", u_scoreboard.fetch_count(key), key_text(key)));
+    check_counters();
+  endtask
+
+  // INVALIDATE
+  task automatic invalidate_all(output longint start, output longint done);
+    start = cycle;
+    u_scoreboard.note_invalidate_start(start);
+    write_register(REG_CONTROL, 32'd1);
+    done = cycle + 1;
+    u_scoreboard.note_invalidate_done(done);
+  endtask
+
+  task automatic run_invalidate();
+    longint start;
+    longint done;
+    logic [31:0] status;
+    block_key_t in_flight [$];
+
+    l2_latency = 300;
+    for (int i = 0; i < 64; i++)
+      push(i % SMS, format_of(INVALIDATE_BASE + 34'(i)), INVALIDATE_BASE + 34'(i));
+    wait_drained("warm lines", 3000);
+    expect_register(REG_STATUS, 32'h1, 32'h0, "STATUS bit 0 before any invalidate");
+
+    // invalidate during fills
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 80; i++) begin
+        logic [33:0] addr;
+        if (test_draw(2) == 0)
+          addr = INVALIDATE_BASE + 34'(test_draw(64));
+        else
+          addr = FRESH_BASE + 34'((k * 80 + i) * 8) + 34'(test_draw(8));
+        push(k, format_of(addr), addr);
+      end
+    repeat (400) @(posedge clk);
+    l2_version = 1;
+    invalidate_all(start, done);
+    for (int t = 0; t < 128; t++)
+      if (u_scoreboard.fetch_by_tag[t].active && u_scoreboard.fetch_by_tag[t].issue < start)
+        in_flight.push_back(u_scoreboard.fetch_by_tag[t].key);
+    read_register(REG_STATUS, status);
+    if (u_scoreboard.fetches_pending_from_before(start) == 0)
+      report_error(cycle, "invalidate: no fetch from before the write was still outstanding after it");
+    else if (!status[0])
+      report_error(cycle, "STATUS: bit 0 low while an entry fetched before the invalidate is still outstanding");
+    $display("invalidate: %0d fetches in flight at the write, CONTROL write took cycles %0d to %0d", in_flight.size(), start, done);
+
+    foreach (in_flight[i])
+      push(i % SMS, in_flight[i][36:34], in_flight[i][33:0]);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 8; i++)
+        push(k, format_of(INVALIDATE_BASE + 34'(8 * i + k)), INVALIDATE_BASE + 34'(8 * i + k));
+    wait_drained("requests after the invalidate", 8000);
+    if (in_flight.size() == 0)
+      report_error(cycle, "invalidate: no block with its old fetch in flight was requested again");
+    repeat (40) @(posedge clk);
+    expect_register(REG_STATUS, 32'h1, 32'h0, "STATUS bit 0 after every marked entry drained");
+    expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL read");
+
+    // invalidate while idle
+    l2_version = 2;
+    invalidate_all(start, done);
+    expect_register(REG_STATUS, 32'h1, 32'h0, "STATUS bit 0 after an invalidate with no entry active");
+    for (int i = 0; i < 64; i++)
+      push((i + 3) % SMS, format_of(INVALIDATE_BASE + 34'(i)), INVALIDATE_BASE + 34'(i));
+    wait_drained("lines after an idle invalidate", 3000);
+    check_counters();
+  endtask
+
+  // CORE RESET
+  function automatic void build_reset_traffic(int per_sm, int offset);
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < per_sm; i++)
+        push(k, format_of(RESET_BASE + 34'(i % 160)), RESET_BASE + 34'(256 * k + offset + i % 160));
+  endfunction
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit cut_in_access;
+    longint fall;
+
+    build_reset_traffic(320, 0);
+    repeat (700) @(posedge clk);
+    #(period_ns * 0.29);
+    rst_n = 1'b0;
+    fall = cycle;
+    repeat (4) @(posedge apb_clk);
+    expect_at_once(REG_HITS, 1, 0, "HITS read in core reset");
+    expect_at_once(REG_ID, 0, ID_VALUE, "ID read in core reset");
+    expect_at_once(REG_STATUS, 1, 0, "STATUS read in core reset");
+    expect_at_once(12'h100, 1, 0, "read of an unused offset");
+    while (cycle < fall + 200)
+      @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+
+    repeat (120) @(posedge clk);
+    for (int k = 0; k < SMS; k++) begin
+      if (u_scoreboard.first_open_after_reset[k] < 0)
+        report_error(cycle, $sformatf("sm%0d_req_open: no slot opened within 120 cycles of the core reset", k));
+      else if (u_scoreboard.first_accept_after_reset[k] != u_scoreboard.first_open_after_reset[k] + 1)
+        report_error(cycle, $sformatf("sm%0d_req_ready: request in the first open slot after reset (cycle %0d) not accepted",
+                                      k, u_scoreboard.first_open_after_reset[k]));
+    end
+    $display("core reset: first open slot %0d cycles after rst_n rose", u_scoreboard.first_open_after_reset[0] - fall - 200);
+    wait_drained("traffic after a core reset", 8000);
+    check_counters();
+
+    // a core reset that cuts an access to a core register
+    build_reset_traffic(200, 64);
+    repeat (300) @(posedge clk);
+    cut_in_access = 0;
+    fork
+      apb_read(REG_HITS, data, error, waits);
+      begin
+        wait (u_apb.in_access);
+        #(apb_period_ns * 0.3);
+        cut_in_access = u_apb.in_access;
+        rst_n = 1'b0;
+        fall = cycle;
+      end
+    join
+    $display("core reset during a HITS read: pslverr %0d after %0d wait cycles", error, waits);
+    if (!cut_in_access)
+      report_error(cycle, "reset_core: the HITS read ended before the reset could cut it");
+    while (cycle < fall + 150)
+      @(posedge clk);
+    #(period_ns * 0.44);
+    rst_n = 1'b1;
+    wait_drained("traffic after the second core reset", 8000);
+    check_counters();
+  endtask
+
+  // APB RESET
+  task automatic run_reset_apb();
+    logic [31:0] error_word;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    bit cut_in_access;
+
+    push_with_id(2, 3'd7, ILLEGAL_BASE + 34'h13, 11'h5A5);
+    wait_drained("illegal request", 2000);
+    error_word = 32'h8000_0000 | (32'd2 << 24) | (32'd7 << 21) | 32'h5A5;
+    expect_register(REG_ERROR, ERROR_FIELDS, error_word, "ERROR before the APB reset");
+
+    build_random(RANDOM_BASE, 300);
+    repeat (300) @(posedge clk);
+
+    // reset in the middle of an access to a core register
+    cut_in_access = 0;
+    fork
+      u_apb.access(1'b0, REG_HITS, 32'd0, data, error, waits, completed);
+      begin
+        wait (u_apb.in_access);
+        #(apb_period_ns * 0.55);
+        cut_in_access = u_apb.in_access;
+        apb_rst_n = 1'b0;
+      end
+    join
+    if (completed || !cut_in_access)
+      report_error(cycle, "reset_apb: the HITS read ended before the APB reset could cut it");
+    #(apb_period_ns * 3.3);
+    apb_rst_n = 1'b1;
+
+    // accesses from the first apb_clk cycle after it
+    apb_read(REG_ERROR, data, error, waits);
+    if (error || (data & ERROR_FIELDS) !== error_word)
+      report_error(cycle, $sformatf("apb_prdata: ERROR read in the first cycle after the APB reset, expected %08h, got %08h pslverr %0d",
+                                    error_word, data, error));
+    expect_at_once(REG_ID, 0, ID_VALUE, "ID read after the APB reset");
+    read_register(REG_HITS, data);
+
+    // reset while idle, then a write in its first cycle
+    #(apb_period_ns * 2.2);
+    apb_rst_n = 1'b0;
+    #(apb_period_ns * 2.7);
+    apb_rst_n = 1'b1;
+    apb_write(REG_ERROR, 32'd0, error, waits);
+    if (error)
+      report_error(cycle, "apb: ERROR write in the first cycle after the APB reset answered pslverr");
+    expect_register(REG_ERROR, 32'h8000_0000, 32'h0, "ERROR after its clear");
+
+    wait_drained("traffic across APB resets", 8000);
+    check_counters();
+  endtask
+
+  // ILLEGAL FORMATS
+  task automatic run_illegal();
+    logic [31:0] captured;
+
+    expect_register(REG_ERROR, 32'h8000_0000, 32'h0, "ERROR after reset");
+    push_with_id(3, 3'd6, ILLEGAL_BASE + 34'd1, 11'h2A1);
+    wait_drained("first illegal request", 2000);
+    captured = 32'h8000_0000 | (32'd3 << 24) | (32'd6 << 21) | 32'h2A1;
+    expect_register(REG_ERROR, ERROR_FIELDS, captured, "ERROR after format 6 from sm3");
+
+    push_with_id(5, 3'd0, ILLEGAL_BASE + 34'd2, 11'h155);
+    wait_drained("second illegal request", 2000);
+    expect_register(REG_ERROR, ERROR_FIELDS, captured, "ERROR keeps the first capture");
+
+    write_register(REG_ERROR, 32'hFFFF_FFFF);
+    expect_register(REG_ERROR, 32'h8000_0000, 32'h0, "ERROR after its clear");
+    push_with_id(6, 3'd7, ILLEGAL_BASE + 34'd4, 11'h7FE);
+    wait_drained("illegal request after the clear", 2000);
+    captured = 32'h8000_0000 | (32'd6 << 24) | (32'd7 << 21) | 32'h7FE;
+    expect_register(REG_ERROR, ERROR_FIELDS, captured, "ERROR after format 7 from sm6");
+
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 48; i++) begin
+        logic [33:0] addr;
+        if (test_draw(5) == 0) begin
+          addr = ILLEGAL_BASE + 34'h100 + 34'(k * 48 + i);
+          push(k, test_draw(3) == 0 ? 3'd0 : test_draw(2) == 0 ? 3'd6 : 3'd7, addr);
+        end else begin
+          addr = ILLEGAL_BASE + 34'h1000 + 34'(test_draw(256));
+          push(k, format_of(addr), addr);
+        end
+      end
+    wait_drained("mixed legal and illegal requests", 6000);
+    expect_register(REG_ERROR, ERROR_FIELDS, captured, "ERROR keeps the first capture after more illegal requests");
+    check_counters();
+  endtask
+
+  // SM RULES
+  // Inputs flip between edges. An SM output that follows within the same
+  // cycle shows a path from an SM input to an SM output.
+  task automatic probe_paths();
+    logic [3:0] open [SMS];
+    logic ready [SMS];
+    logic valid [SMS];
+    logic [10:0] id [SMS];
+    logic [255:0] data [SMS];
+
+    probe_busy = 1;
+    while (probing) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      for (int k = 0; k < SMS; k++) begin
+        open[k] = sm_req_open[k];
+        ready[k] = sm_req_ready[k];
+        valid[k] = sm_rsp_valid[k];
+        id[k] = sm_rsp_id[k];
+        data[k] = sm_rsp_data[k];
+        flip_valid[k] = 1'b1;
+        flip_data[k] = {test_draw(65536) == 0 ? 16'hFFFF : 16'(test_draw(65536)), 32'(test_draw(32'hFFFF_FFFF))} | 48'h7;
+        flip_credit[k] = 1'b1;
+      end
+      #(period_ns * 0.05);
+      for (int k = 0; k < SMS; k++)
+        if (sm_req_open[k] !== open[k] || sm_req_ready[k] !== ready[k] || sm_rsp_valid[k] !== valid[k]
+            || sm_rsp_id[k] !== id[k] || sm_rsp_data[k] !== data[k])
+          report_error(cycle, $sformatf("sm%0d: an output changed between clock edges when the SM inputs changed", k));
+      for (int k = 0; k < SMS; k++) begin
+        flip_valid[k] = 1'b0;
+        flip_data[k] = '0;
+        flip_credit[k] = 1'b0;
+      end
+      probes++;
+      repeat (1 + test_draw(6)) @(posedge clk);
+    end
+    probe_busy = 0;
+  endtask
+
+  task automatic run_rules();
+    int totals [4];
+
+    for (int k = 0; k < SMS; k++) begin
+      l1_config[k].break_percent = 30;
+      if (k < 4) begin
+        l1_config[k].credit_delay_min = 30;
+        l1_config[k].credit_delay_max = 60;
+      end
+      for (int i = 0; i < 120; i++) begin
+        logic [33:0] addr;
+        addr = RULES_BASE + 34'(test_draw(320));
+        push(k, format_of(addr), addr);
+      end
+    end
+    probes = 0;
+    probing = 1;
+    wait (probe_busy);
+    wait_drained("rule-breaking L1s", 20000);
+    probing = 0;
+    wait (!probe_busy);
+
+    for (int kind = 0; kind < 4; kind++) begin
+      totals[kind] = 0;
+      for (int k = 0; k < SMS; k++)
+        totals[kind] += rule_presentations[k][kind];
+    end
+    $display("rules: %0d legal, %0d in closed slots, %0d for another bank, %0d valid late; %0d path probes",
+             totals[PRESENT_NORMAL], totals[PRESENT_CLOSED], totals[PRESENT_WRONG_BANK], totals[PRESENT_LATE], probes);
+    if (totals[PRESENT_CLOSED] < 20 || totals[PRESENT_WRONG_BANK] < 20 || totals[PRESENT_LATE] < 20 || probes < 100)
+      report_error(cycle, "rules: too few rule-breaking presentations or probes to judge");
+    check_counters();
+  endtask
+
+  // CREDIT STARVATION
+  task automatic run_starve();
+    int full_buffers;
+
+    for (int k = 0; k < SMS; k++) begin
+      if (k < 4) begin
+        l1_config[k].credit_delay_min = 150;
+        l1_config[k].credit_delay_max = 300;
+      end else begin
+        l1_config[k].hold_credits = 1;
+      end
+      for (int i = 0; i < 100; i++) begin
+        logic [33:0] addr;
+        addr = STARVE_BASE + 34'(test_draw(384));
+        push(k, format_of(addr), addr);
+      end
+    end
+    // Credits that waiting fill returns need are kept for them, so every SM
+    // that holds its credits must end with all 12 places full.
+    repeat (3000) @(posedge clk);
+    full_buffers = 0;
+    for (int k = 4; k < SMS; k++) begin
+      $display("starve: sm%0d holds %0d blocks without returning credits, %0d requests outstanding, %0d not yet presented",
+               k, l1_max_buffer[k], l1_outstanding[k], l1_stream[k].size());
+      if (l1_max_buffer[k] == RETURN_PLACES)
+        full_buffers++;
+    end
+    if (full_buffers != SMS - 4)
+      report_error(cycle, $sformatf("starve: %0d of %0d SMs that hold their credits filled all places", full_buffers, SMS - 4));
+    for (int k = 0; k < SMS; k++)
+      l1_config[k].hold_credits = 0;
+    wait_drained("slow and held return credits", 20000);
+
+    for (int k = 0; k < SMS; k++) begin
+      l1_config[k].credit_delay_min = 1;
+      l1_config[k].credit_delay_max = 4;
+    end
+    l2_ready_percent = 20;
+    l2_credit_delay = 60;
+    l2_jitter = 120;
+    for (int k = 0; k < SMS; k++)
+      for (int i = 0; i < 100; i++) begin
+        logic [33:0] addr;
+        addr = STARVE_BASE + 34'h10000 + 34'(test_draw(2048));
+        push(k, format_of(addr), addr);
+      end
+    wait_drained("L2 back-pressure and a slow credit loop", 20000);
+    $display("starve: l2_req_valid waited %0d cycles for l2_req_ready", u_l2.ready_low_cycles);
+    if (u_l2.ready_low_cycles < 200)
+      report_error(cycle, "starve: too little L2 back-pressure to judge");
+    check_counters();
+  endtask
+
+  // RUN
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    bench_seed = seed;
+    test_random = mix64(64'(seed) + 64'd12345);
+    cluster_id = 4'(9 + seed);
+    status_polling = 0;
+    status_poll_busy = 0;
+    probing = 0;
+    probe_busy = 0;
+    default_settings();
+
+    $display("test %s, seed %0d, clk %.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "latency": run_latency();
+      "workload": run_workload();
+      "formats": run_formats();
+      "cold": run_cold();
+      "merge": run_merge();
+      "invalidate": run_invalidate();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "illegal": run_illegal();
+      "rules": run_rules();
+      "starve": run_starve();
+      default: report_error(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (8) @(posedge clk);
+    $display("cycles %0d, blocks returned %0d", cycle, u_scoreboard.blocks_returned);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+  // BACKGROUND CHECKS
+  initial
+    forever begin
+      wait (status_polling);
+      poll_status();
+    end
+
+  initial
+    forever begin
+      wait (probing);
+      probe_paths();
+    end
+
+  // WATCHDOG
+  initial begin
+    int limit;
+    limit = 200000;
+    void'($value$plusargs("watchdog=%d", limit));
+    repeat (limit) @(posedge clk);
+    $display("ERROR cycle %0d: watchdog, test %s still running", cycle, test_name);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
