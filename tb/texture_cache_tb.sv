@@ -250,6 +250,7 @@ module texture_cache_tb;
   localparam logic [33:0] EDGE_BASE = 34'h0_5000_1000;
   localparam logic [33:0] FORMAT_RANDOM_BASE = 34'h0_5000_2000;
   localparam logic [33:0] TWO_FORMAT_INDEX = 34'h0_5000_3003;
+  localparam logic [33:0] TAG_BASE = 34'h1_5a5a_5ab5;
   localparam logic [33:0] COLD_BASE = 34'h0_6000_0000;
   localparam logic [33:0] COLUMN_BASE = 34'h0_6100_008D;   // bank 5, set 17
   localparam logic [33:0] MERGE_BASE = 34'h0_7000_0000;
@@ -748,6 +749,19 @@ module texture_cache_tb;
                                         b == 0 ? "c0 > c1" : b == 1 ? "c0 <= c1" : b == 2 ? "a0 > a1" : "a0 <= a1"));
     end
 
+    // tag bits: blocks that differ in one tag bit share a set and must never hit each other
+    for (int bit_index = 9; bit_index < 34; bit_index++) begin
+      logic [33:0] alias_addr;
+      alias_addr = TAG_BASE ^ (34'd1 << bit_index);
+      push(bit_index % SMS, FMT_BC1, TAG_BASE);
+      wait_drained("tag base block", 2000);
+      push((bit_index + 3) % SMS, FMT_BC1, alias_addr);
+      wait_drained("block one tag bit away", 2000);
+      if (u_scoreboard.fetch_count(key_of(FMT_BC1, alias_addr)) != 1)
+        report_error(cycle, $sformatf("formats: block 0x%09h, one tag bit from 0x%09h, fetched %0d times, expected 1",
+                                      alias_addr, TAG_BASE, u_scoreboard.fetch_count(key_of(FMT_BC1, alias_addr))));
+    end
+
     // one index read in two formats
     push(0, FMT_BC1, TWO_FORMAT_INDEX);
     wait_drained("first format of one index", 2000);
@@ -849,8 +863,9 @@ module texture_cache_tb;
     status_polling = 0;
     wait (!status_poll_busy);
     $display("cold start: STATUS showed holds %08b", status_holds_seen);
-    if (status_holds_seen == '0)
-      report_error(cycle, "STATUS: no bank showed req_hold during a cold start with 192 misses outstanding");
+    if (status_holds_seen != '1)
+      report_error(cycle, $sformatf("STATUS: banks %08b never showed req_hold during a cold start with misses in every bank",
+                                    ~status_holds_seen));
 
     u_scoreboard.logging = 1;
     u_scoreboard.return_log.delete();
