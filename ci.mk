@@ -1,0 +1,56 @@
+# CONTINUOUS INTEGRATION
+# make -k ci runs every check and fails if any failed. The layout goes as far as each level's
+# flow reaches today; the stage checks fail on figures that signoff/pending does not list.
+
+include tests/decode/decode.mk
+
+SIGNOFF := signoff
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fakeram*.lef" \
+             "$(ASAP7_LEF)/asap7sc7p5t_DFF*.lef"
+BANK_CHECK := --level bank --lef $(CELL_LEFS) \
+              --scripts flow/bank/global_route.tcl flow/bank/route.tcl --top-layer M5
+
+.PHONY: ci test-model function-bank function-top flow-bank flow-top early-bank early-top \
+        stage-bank stage-top check-floorplan-bank check-floorplan-faults check-floorplan-top
+
+ci: test-model test-decode function-bank function-top flow-bank stage-bank early-bank \
+    check-floorplan-bank check-floorplan-faults flow-top stage-top early-top check-floorplan-top
+
+# MODELS AND UNIT CHECKS
+test-model:
+	python3 -m unittest discover -s tests/model
+
+# TESTBENCH, COVERAGE AND MUTANTS
+function-bank:
+	$(SIGNOFF) run signoff/texture_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/bank_function
+
+function-top:
+	$(SIGNOFF) run signoff/texture_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_function
+
+# LAYOUT
+flow-bank: place-bank
+
+flow-top: place-top
+
+stage-bank: flow-bank
+	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/place.rpt
+
+stage-top: flow-top
+	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/place.rpt
+
+early-bank: flow-bank
+	$(SIGNOFF) run signoff/texture_bank.toml --early build/texture_bank/place/place.def --out build/signoff/bank_early
+
+early-top: flow-top
+	$(SIGNOFF) run signoff/texture_cache.toml --early build/texture_cache/place/place.def --out build/signoff/top_early
+
+check-floorplan-bank: flow-bank
+	python3 scripts/check_floorplan.py --def build/texture_bank/place/place.def $(BANK_CHECK)
+
+check-floorplan-faults: flow-bank
+	python3 tests/floorplan/plant_faults.py build/texture_bank/place/place.def $(BANK_CHECK)
+
+check-floorplan-top: flow-top
+	python3 scripts/check_floorplan.py --level top --def build/texture_cache/place/place.def \
+		--lef $(CELL_LEFS) $(BANK_LEF) --scripts flow/top/place.tcl --top-layer M7

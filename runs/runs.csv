@@ -1,0 +1,8 @@
+run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_drc,cell_area_um2,utilization_pct,record,note
+slot-model-1,model,f5aa2c5,model,,,,,,,,slot-model.rst,texture walk 3.05 to 3.17 lines per cycle at the agreed L2 round trip; entries held until the last fill left
+bank-place-1,texture_bank,11330c9,place,30.8,0.0,-11.7,,,3393.0,65.9,bank-place.rst,first real netlist; ideal clocks; 21846 cells
+top-place-1,texture_cache,3874123,place,-867.5,-271401.9,-15.6,,,8255.0,65.3,top-place.rst,stand-in bank views; scan ports and the hub return mux bound it
+bench-1,texture_cache,c8ff102,bench,,,,,,,,bench-throughput.rst,workload 3.091 lines per cycle; 6 of 11 runs failed
+bench-2,texture_cache,f41293c,bench,,,,,,,,bench-throughput.rst,workload 3.561 lines per cycle after the early release of miss entries; 11 of 11 pass
+top-place-2,texture_cache,fde0962,place,-1001.0,-294621.0,,,,9095.0,,top-place.rst,per-mux selects; the return data wires now bound it at -922 ps
+mutants-1,texture_cache,f41293c,mutants,,,,,,,,mutants.rst,24 of 30 caught (80%); control 18 of 20

@@ -1,0 +1,66 @@
+# kirkoswald-tc
+
+kirkoswald-tc is the shared L1.5 cache of decoded texture blocks in one GPU
+processing cluster, in ASAP7 at 1.45 GHz (690 ps). Eight SMs send it the
+misses of their texture L1s, 4x4 texel blocks in BC1 to BC5, and it
+returns each block decoded to RGBA8 in two 256-bit beats. Eight bank
+partitions, one hardened abstract placed eight times, hold the tags, the
+decoded lines and the miss state around a spine that carries the two
+crossbars, the L2 port and the APB registers. Requests are scheduled in
+rotating slots, so a hit returns in a fixed 11 cycles from any SM to any
+bank.
+
+![placed top level](doc/images/texture_cache_placed.png)
+
+The picture is the top level after placement, with a stand-in abstract of
+the bank of the planned size (the bank's own abstract was not yet built).
+
+**Status: not signed off.** The design is at its first placement of both
+levels. signoff/pending lists every open item with its figure.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lines per cycle, texture walk | at least 3.2 | 3.561 | bench `workload`, commit f41293c |
+| largest hit latency | at most 14 cycles | 11 | bench `workload` and `latency`, commit f41293c |
+| core clock | 690 ps at SS, 0.63 V, 100 C, 5% OCV | bank placed +30.8 ps (ideal clocks); top placed -868 ps | runs/ table |
+| bank utilization | 63% | 65.9% placed | bank placement, commit 11330c9 |
+| channels between partitions | at most 12 um | 11.88 um | top floorplan |
+| SLVT share | at most 35% of cells | about 14% (bank, placed) | bank placement |
+| static IR drop | 1% bank, 2% top | not yet run | |
+| bench coverage | 90% lines and branches | pass | sign-off `coverage`, texture_cache |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | the plan, the interface specification, the design review, the throughput note and the protocol models' note |
+| rtl/ | SystemVerilog: lib/ (SRAM, clock-gate and synchronizer wrappers), bank/, top/ |
+| tb/ | the self-checking top-level testbench and the SRAM simulation models |
+| model/ | the Python reference model, the cycle model of the slots, the Murphi models |
+| constraints/ | SDC of both levels by mode (func, shift) |
+| flow/ | one Tcl script per stage for each level, driven by the Makefile |
+| scripts/ | own checks: floorplan and scan targets, stage figures against the pending list |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
+| runs/ | the table of runs and the records of those that decided something |
+| tests/ | decoder unit check, model unit tests, planted floorplan faults, test inputs |
+
+## Building and testing
+
+The tools are the installed synthesis, place-and-route, simulation and
+equivalence tools named in tools/README.rst, the open tools of the machine
+(OpenROAD, Verilator, KLayout, Python 3) and the sign-off command
+`signoff`, which is the project's sign-off.
+
+The test command, which CI runs through `.ci/run`:
+
+    make -k ci
+
+It runs the model and decoder unit checks, the testbench through
+`signoff run --only lock,design,bench` at both levels, the flow of each
+level as far as it goes, `signoff run --early` on each placed level, the
+stage figures against signoff/pending, and the floorplan and scan check
+with its planted faults. `make` alone rebuilds every layout result from the
+committed files into build/.
