@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/top/scan.tcl
 set reports build/texture_cache/reports
 file mkdir $reports build/texture_cache/floorplan
 
@@ -141,6 +142,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # POWER GRID AND PINS
 source flow/top/pdn.tcl
 source flow/top/pins.tcl
+
+# SCAN FLOPS
+swap_scan_flops
 
 # FLOORPLAN REPORT
 set spine_box [list 0 [ord::dbu_to_microns [expr {$south_y + $bank_height}]] \

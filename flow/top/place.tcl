@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/top/scan.tcl
 set reports build/texture_cache/reports
 file mkdir build/texture_cache/place
 
@@ -9,6 +10,11 @@ read_liberty $env(BANK_LIB)
 read_sdc constraints/texture_cache.func.sdc
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+
+# Signal wires are estimated on M4 and M5. The platform's figure averages all layers, and
+# the router takes every net longer than a few gcells to M4 and above, where the spine's
+# 300 to 900 um wires run at two thirds of that resistance.
+set_wire_rc -signal -layers {M4 M5}
 
 # UNIT REGIONS
 # Left alone, the placer pulled the bank stations towards the hub, up to 300 um from the
@@ -115,12 +121,31 @@ fence registers [list $registers_low [expr {$spine_low + $band}] $east_low [expr
 # each unit packed near the pins and bank edges that it serves.
 set density 0.6
 global_placement -timing_driven -density $density -random_seed 1
+write_db build/texture_cache/place/global_place.odb
+
+# SCAN CHAINS
+set chains [stitch_scan_chains]
+set handle [open $reports/scan_chains.txt w]
+dict for {chain length} $chains {
+    puts $handle [format "%-6s %s" $chain $length]
+}
+close $handle
 
 # REPAIR
+# scan_en is freed for slew and load repair alone, which leaves constant nets as they are:
+# this gives scan_en its buffer tree, and the 900 um shift wires behind the scan gates
+# their repeaters.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement

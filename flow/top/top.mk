@@ -1,7 +1,7 @@
 TOP := build/texture_cache
 TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/texture_cache.func.sdc
-TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl
+TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/scan.tcl
 
 # The top sees each bank through the abstract of the bank's own flow.
 export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
@@ -40,7 +40,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 place-top: $(TOP)/place/place.odb
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) flow/platform.tcl flow/top/place.tcl,$(ROUTER))
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) flow/platform.tcl flow/top/place.tcl flow/top/scan.tcl,$(ROUTER))
 
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	@mkdir -p $(@D)

@@ -1,7 +1,7 @@
 // Crossbar hub in the middle of the spine: slot muxes, bank status fan-out, L2 request arbiter and east relays.
 module crossbar_hub (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [11:0]       rst_n,                // one copy for each group of registers
   input  logic              test_enable,
 
   // SM stations
@@ -74,13 +74,29 @@ module crossbar_hub (
 
   localparam logic [2:0] EAST_CREDITS = 3'd4;
 
+  // RESETS
+
+  // The last reset stage is copied for each group of registers, so that no
+  // copy fans out across the hub. Request mux b and return mux k = b share one.
+  logic       core_rst_n;
+  logic       status_rst_n;
+  logic       l2req_rst_n;
+  logic       relay_rst_n;
+  logic [7:0] unit_rst_n;
+
+  assign core_rst_n = rst_n[0];
+  assign status_rst_n = rst_n[1];
+  assign l2req_rst_n = rst_n[2];
+  assign relay_rst_n = rst_n[3];
+  assign unit_rst_n = rst_n[11:4];
+
   // SLOT COUNTER
 
   logic       phase_q;                     // high in the second cycle of a slot
   logic [2:0] slot_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       phase_q <= 1'b0;
       slot_q <= 3'd0;
     end else begin
@@ -98,7 +114,7 @@ module crossbar_hub (
   logic [7:0][47:0] in_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       in_valid_q <= 8'd0;
       in_permit_q <= 8'd0;
     end else if (phase_q) begin
@@ -144,7 +160,7 @@ module crossbar_hub (
     logic [2:0] source_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n[b]) begin
         select_phase_q <= 1'b0;
         select_q <= 8'(1) << (3'(b) + 3'd1);
         source_q <= 3'(b) + 3'd1;
@@ -205,7 +221,7 @@ module crossbar_hub (
   logic [10:0] illegal_id_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       illegal_count_q <= 4'd0;
       illegal_valid_q <= 1'b0;
     end else begin
@@ -245,7 +261,7 @@ module crossbar_hub (
     logic [255:0]           return_data_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n[k]) begin
         select_phase_q <= 1'b0;
         select_q <= {SLICES{8'(1) << (3'd3 + 3'(k))}};
       end else begin
@@ -275,7 +291,7 @@ module crossbar_hub (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n[k]) begin
         return_valid_q[k] <= 1'b0;
         return_beat_q[k] <= 1'b0;
       end else begin
@@ -312,7 +328,7 @@ module crossbar_hub (
   logic [7:0][7:0] fill_pending_q;          // [bank][sm]
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       hold_q <= '0;
       east_hold_q <= 8'd0;
       fill_pending_q <= '0;
@@ -361,7 +377,7 @@ module crossbar_hub (
       assign l2req_buffer[b][e] = payload_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!l2req_rst_n) begin
           l2req_full_q[b][e] <= 1'b0;
         end else if (bank_l2req_valid[b] && l2req_write_q[b] == 1'(e)) begin
           l2req_full_q[b][e] <= 1'b1;
@@ -372,7 +388,7 @@ module crossbar_hub (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!l2req_rst_n) begin
         l2req_write_q[b] <= 1'b0;
         l2req_read_q[b] <= 1'b0;
       end else begin
@@ -421,7 +437,7 @@ module crossbar_hub (
   logic [7:0]  l2req_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!l2req_rst_n) begin
       last_grant_q <= 3'd7;
       east_credit_q <= EAST_CREDITS;
       east_credit_in_q <= 1'b0;
@@ -460,7 +476,7 @@ module crossbar_hub (
   logic         invalidate_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!relay_rst_n) begin
       l2rsp_valid_q <= 8'd0;
       invalidate_q <= 1'b0;
     end else begin
@@ -495,7 +511,7 @@ module crossbar_hub (
   logic [7:0] stat_marked_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!relay_rst_n) begin
       l2rsp_credit_q <= 8'd0;
       stat_hit_q <= 8'd0;
       stat_miss_q <= 8'd0;
@@ -524,24 +540,24 @@ module crossbar_hub (
 
   // ASSERTIONS
 
-  a_east_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_east_credit_range: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1)
     east_credit_q <= EAST_CREDITS);
 
   // The local selects must follow the slot counter.
   for (genvar b = 0; b < 8; b++) begin : g_request_select_check
-    a_request_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_request_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       g_request_mux[b].select_q == 8'(1) << (3'(b) - slot_q + 3'd1)
       && g_request_mux[b].source_q == 3'(b) - slot_q + 3'd1
       && g_request_mux[b].select_phase_q == phase_q);
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_return_select_check
-    a_return_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_return_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       g_return_mux[k].select_q == {SLICES{8'(1) << (slot_q + 3'd3 + 3'(k))}});
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_l2req_check
-    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1)
       bank_l2req_valid[b] |-> !l2req_full_q[b][l2req_write_q[b]]);
   end
 

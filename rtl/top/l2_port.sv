@@ -40,20 +40,19 @@ module l2_port (
 
   // REQUEST BUFFER
 
-  // Four places, matched by the hub's four credits. The oldest request
-  // moves to an output register, so the L2 pins see registers only.
+  // Four places, matched by the hub's four credits. The oldest place drives the
+  // L2 pins through a 4:1 mux on a registered pointer, and l2_req_ready reaches
+  // only the pointer, the full bits and the credit. A separate head register
+  // loaded on ready put the input's late arrival in front of 41 load enables.
   logic [REQUEST_DEPTH-1:0]       request_full_q;
   logic [1:0]                     request_write_q;
   logic [1:0]                     request_read_q;
   logic [REQUEST_DEPTH-1:0][40:0] request_buffer;
   logic                           request_credit_q;
-  logic                           head_valid_q;
-  logic [40:0]                    head_q;
-  logic                           head_free;
-  logic                           request_move;
+  logic                           request_taken;
+  logic [40:0]                    head;
 
-  assign head_free = !head_valid_q || l2_req_ready;
-  assign request_move = head_free && request_full_q[request_read_q];
+  assign request_taken = request_full_q[request_read_q] && l2_req_ready;
 
   for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request_place
     logic        place_clk;
@@ -77,7 +76,7 @@ module l2_port (
         request_full_q[e] <= 1'b0;
       end else if (hub_l2req_valid && request_write_q == 2'(e)) begin
         request_full_q[e] <= 1'b1;
-      end else if (request_move && request_read_q == 2'(e)) begin
+      end else if (request_taken && request_read_q == 2'(e)) begin
         request_full_q[e] <= 1'b0;
       end
     end
@@ -88,29 +87,20 @@ module l2_port (
       request_write_q <= 2'd0;
       request_read_q <= 2'd0;
       request_credit_q <= 1'b0;
-      head_valid_q <= 1'b0;
     end else begin
       if (hub_l2req_valid) begin
         request_write_q <= request_write_q + 2'd1;
       end
-      if (request_move) begin
+      if (request_taken) begin
         request_read_q <= request_read_q + 2'd1;
       end
-      request_credit_q <= request_move;
-      if (head_free) begin
-        head_valid_q <= request_full_q[request_read_q];
-      end
+      request_credit_q <= request_taken;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_move) begin
-      head_q <= request_buffer[request_read_q];
-    end
-  end
-
-  assign l2_req_valid = head_valid_q;
-  assign l2_req_data = {cluster_q, head_q[40:38], head_q[37:0], head_q[40:38]};
+  assign head = request_buffer[request_read_q];
+  assign l2_req_valid = request_full_q[request_read_q];
+  assign l2_req_data = {cluster_q, head[40:38], head[37:0], head[40:38]};
   assign hub_l2req_credit = request_credit_q;
 
   // RETURN LANDING
@@ -196,8 +186,12 @@ module l2_port (
 
   // DISPATCH
 
-  // A bank station holds one block, so a bank is busy from the dispatch of a
-  // block until its credit is back. Places are served round robin.
+  // A bank station holds one block, so a bank is busy from the choice of a
+  // block until its credit is back. Places are served round robin. The choice
+  // is registered and the block is read out of its place one cycle later, so
+  // that the round robin and the 16:1 data mux take a cycle each. The place is
+  // freed at the choice: a block landing there in the next cycle is written at
+  // the same edge that reads the old one out.
   logic [7:0]              bank_busy_q;
   logic [7:0]              bank_credit_q;
   logic [3:0]              last_send_q;
@@ -225,16 +219,18 @@ module l2_port (
     return_send[send_place] = send;
   end
 
-  logic         send_valid_q;
-  logic [2:0]   send_bank_q;
-  logic [3:0]   send_entry_q;
-  logic [127:0] send_data_q;
-  logic         credit_out_q;
-  logic         send_clk;
-  logic [6:0]   send_tag;
-  logic [7:0]   send_bank_onehot;
+  logic                    pick_valid_q;
+  logic [RETURN_DEPTH-1:0] pick_q;                   // one-hot place
+  logic                    send_valid_q;
+  logic [2:0]              send_bank_q;
+  logic [3:0]              send_entry_q;
+  logic [127:0]            send_data_q;
+  logic                    credit_out_q;
+  logic                    send_clk;
+  logic [6:0]              pick_tag;
+  logic [127:0]            pick_data;
+  logic [7:0]              send_bank_onehot;
 
-  assign send_tag = return_tag[send_place];
   assign send_bank_onehot = send ? return_bank[send_place] : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -242,6 +238,8 @@ module l2_port (
       bank_busy_q <= 8'd0;
       bank_credit_q <= 8'd0;
       last_send_q <= 4'(RETURN_DEPTH - 1);
+      pick_valid_q <= 1'b0;
+      pick_q <= '0;
       send_valid_q <= 1'b0;
       credit_out_q <= 1'b0;
     end else begin
@@ -256,22 +254,33 @@ module l2_port (
       if (send) begin
         last_send_q <= send_place;
       end
-      send_valid_q <= send;
+      pick_valid_q <= send;
+      pick_q <= return_send;
+      send_valid_q <= pick_valid_q;
       credit_out_q <= send;
+    end
+  end
+
+  always_comb begin
+    pick_tag = 7'd0;
+    pick_data = 128'd0;
+    for (int e = 0; e < RETURN_DEPTH; e++) begin
+      pick_tag |= {7{pick_q[e]}} & return_tag[e];
+      pick_data |= {128{pick_q[e]}} & return_data[e];
     end
   end
 
   clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (pick_valid_q),
     .test_enable (test_enable),
     .gated_clk   (send_clk)
   );
 
   always_ff @(posedge send_clk) begin
-    send_bank_q <= send_tag[6:4];
-    send_entry_q <= send_tag[3:0];
-    send_data_q <= return_data[send_place];
+    send_bank_q <= pick_tag[6:4];
+    send_entry_q <= pick_tag[3:0];
+    send_data_q <= pick_data;
   end
 
   assign hub_l2rsp_valid = send_valid_q;
@@ -293,5 +302,8 @@ module l2_port (
 
   a_request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     l2_req_valid && !l2_req_ready |=> l2_req_valid && $stable(l2_req_data));
+
+  a_pick_one_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(pick_q) && (pick_valid_q == (pick_q != '0)));
 
 endmodule

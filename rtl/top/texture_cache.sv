@@ -124,15 +124,16 @@ module texture_cache (
 
   // RESETS
 
-  logic [17:0] core_rst_n;                 // SM stations, bank stations and banks, hub, east
+  logic [29:0] core_rst_n;                 // SM stations, bank stations and banks, hub, L2 port, core registers
   logic        apb_domain_rst_n;
   logic [7:0]  sm_rst_n;
   logic [7:0]  bank_rst_n;
-  logic        hub_rst_n;
+  logic [11:0] hub_rst_n;
   logic        east_rst_n;
+  logic        registers_rst_n;
 
   reset_sync #(
-    .COPIES (18),
+    .COPIES (30),
     .RELAY  (1'b1)
   ) u_core_reset (
     .clk       (clk),
@@ -142,8 +143,9 @@ module texture_cache (
 
   assign sm_rst_n = core_rst_n[7:0];
   assign bank_rst_n = core_rst_n[15:8];
-  assign hub_rst_n = core_rst_n[16];
-  assign east_rst_n = core_rst_n[17];
+  assign hub_rst_n = core_rst_n[27:16];
+  assign east_rst_n = core_rst_n[28];
+  assign registers_rst_n = core_rst_n[29];
 
   reset_sync #(
     .COPIES (1),
@@ -848,7 +850,7 @@ module texture_cache (
 
   core_regs u_core_regs (
     .clk           (clk),
-    .rst_n         (east_rst_n),
+    .rst_n         (registers_rst_n),
     .stat_hit      (east_stat_hit),
     .stat_miss     (east_stat_miss),
     .stat_merge    (east_stat_merge),
