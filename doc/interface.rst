@@ -243,7 +243,10 @@ port             dir   meaning
 Chains 0 to 31 are the banks' (bank b has chains 4b to 4b+3), chains 32 to
 35 the top's ``clk`` registers, and chain 36 the top's ``apb_clk``
 registers. The chains are stitched after placement, so the RTL ties
-``scan_out`` low.
+``scan_out`` low. Every chain enters and leaves the top through a flop at
+the east edge, clocked by the chain's own clock, so a chain shifts two bits
+more than it has registers. The kit's scan flop has only an inverting
+output, so every stage inverts the shifted bit.
 
 APB registers
 ~~~~~~~~~~~~~
