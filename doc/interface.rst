@@ -321,6 +321,35 @@ any access in progress, and does not disturb traffic or the core registers.
 An access started in the first ``apb_clk`` cycle after it completes
 normally.
 
+Replacement
+-----------
+
+Each set keeps three pseudo-LRU bits ``p0``, ``p1`` and ``p2``, all 0 after
+reset. A way is pinned while a miss entry has been given it, while a fill
+return for its line waits in a bank's fill buffer, or while such a return
+is reading it. A miss chooses its victim among the unpinned ways of its
+set, whatever their valid bits:
+
+* it takes ways 2 and 3 if one of them is unpinned and ``p0`` is 1 or ways
+  0 and 1 are both pinned, and otherwise ways 0 and 1;
+* in ways 0 and 1 it takes way 1 if way 1 is unpinned and ``p1`` is 1 or
+  way 0 is pinned, and otherwise way 0; in ways 2 and 3 likewise with
+  ``p2``.
+
+A hit on way ``w`` (two bits ``w1 w0``), and the tag write of a fill into
+way ``w``, set ``p0`` to ``~w1``, and ``p1`` (when ``w1`` is 0) or ``p2``
+(when ``w1`` is 1) to ``~w0``. Fill returns and illegal requests change
+nothing. A victim choice sees the bits as they were after every hit
+compared at least two slots of its bank earlier and every tag write
+finished before its own tag read, so the order of choices is exact only
+for lookups two or more slots apart.
+
+For example, four misses into an empty set, each filled before the next
+is looked up, take ways 0, 2, 1 and 3 and leave all three bits at 0. A hit
+on way 2 then sets ``p2``, and the next miss in the set takes way 0. Four
+misses in consecutive slots take ways 0, 1, 2 and 3, because each pins its
+way at once and the bits change only at the fills.
+
 Where requests meet
 -------------------
 
