@@ -262,3 +262,98 @@ four chains of ``clk`` registers and one of ``apb_clk`` registers, 37 in
 all. No chain ends on the first stage of a synchronizer. Clock gates take
 ``scan_en`` (banks) or ``scan_en`` or ``test_mode`` (top) on their test
 enable.
+
+Floorplan
+---------
+
+The block is a strip four times as long as it is wide between the
+cluster's two rows of SMs. Its outline follows from the bank's.
+
+*Bank.* The four data macros (16.72 x 84 um, pins on their west edge on
+M4) stand upright in one row along the bank's north edge. Macros 0 and 2
+face each other across one pin channel and macros 1 and 3 across the other,
+so that each decoder half and its half of the beat mux sit between the two
+macros they feed. The tag and waiter macros stand between the pairs, beside
+the lookup logic. Every bank pin is on M5 on the south edge, which faces the
+spine, in the order of the data flow: the low half of the return data under
+the west channel, then the return control, the request, the clock, reset and
+scan pins, hold, fill and events, the L2 request and return, and the high
+half of the return data under the east channel. The same pins serve the
+south row, which is the mirror (MX) of the north row.
+
+The bank's width comes from its synthesized cells and its 6,031 um2 of
+macros at 63% utilization, and its height from the data macros and the
+band below them:
+
+=================== =================== ========================================
+figure              value               from
+=================== =================== ========================================
+height              90.72 um            84 um macros, 6.72 um band at the spine
+width               157.25 um           (cells + macros) / 0.63 / height
+macro area          6,031 um2           4 x 1,404 + 4 x 87.8 + 61.7
+=================== =================== ========================================
+
+*Top.* Two bank rows flank a 40 um spine, with 4 um pin strips along the
+north and south edges, which makes the strip 229.8 um wide and, at 4:1,
+919.1 um long. Four bank pairs stand in the strip, two west of the
+crossbar hub and two east of it; the channels between the partitions of a
+pair are 11.66 um. The east region (26 um) holds the L2 port, the APB
+registers, the clock and reset entry and the scan pins.
+
+====================== ======================================================
+region                 x (um)
+====================== ======================================================
+bank pair 0            4.32 to 161.57
+channel                161.57 to 173.23
+bank pair 1            173.23 to 330.48
+crossbar hub           330.48 to 566.78
+bank pair 2            566.78 to 724.03
+channel                724.03 to 735.70
+bank pair 3            735.70 to 892.94
+east region            892.94 to 919.08
+====================== ======================================================
+
+SM k's pins lie on the north edge for SMs 0 to 3 and the south edge for SMs
+4 to 7, within span k (a quarter of the length). SMs 1, 2, 5 and 6 use the
+part of their span that faces the hub, so their buses cross no bank. The
+east edge carries the L2, APB, clock, reset, test and scan pins, and the
+west edge none. The pin order of each edge is written by the floorplan
+script into the build's reports (pins_north, pins_south, pins_east) for the
+SM and L2 owners.
+
+These figures are from the floorplan built on the bank abstract of the
+same commit; the outline is frozen at RTL freeze.
+
+Power grid
+----------
+
+The bank has M1 and M2 rails and M5 straps (0.12 um at 2.88 um), which are
+its supply pins; nothing of its grid lies above M5. The top adds M5 straps
+in its own standard-cell areas, M6 and M7 straps on a 10.8 um pitch across
+the whole die, and M8 and M9 straps of 1.6 um under every column of the
+assumed 50 um bump grid. The banks are joined from M6 by vias onto their M5
+straps. The static drop limit of 3% is shared as 1% inside a bank and 2% in
+the top grid, because the drops add.
+
+Budgets
+-------
+
+*Ports of the top.* The SM ports have 275 ps outside, which leaves 395 ps
+inside after the 20 ps setup uncertainty, and about 376 ps after 5% OCV.
+The L2 ports have 380 ps outside and about 276 ps inside, so the L2
+request leaves from a register at the east edge and the return lands in
+one there. Every top-level output leaves from a register and every input
+lands in one.
+
+*Ports of the bank.* Every bank port meets a bank station register in the
+spine beside the bank's south edge. An input arrives 150 ps after the mean
+clock edge (about 55 ps clock-to-output and 40 to 60 ps of buffer and wire,
+the rest for skew and derate), and an output must reach its pin 150 ps
+before the next edge. The bank so keeps 520 ps, after the 20 ps uncertainty, for the logic behind each input and ahead of each output.
+The hold budgets are 0 in and out.
+
+*Bank count.* The first synthesis gave about 21,000 cells a bank and
+38,000 for the top's own logic; placed, with buffers and the tree, a bank
+has about 29,000 and the top about 62,000. Eight banks give about 294,000
+placed cells and four about 178,000, so the design keeps eight banks, the
+nearer to the planned 275,000.
