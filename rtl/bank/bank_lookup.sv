@@ -404,27 +404,31 @@ module bank_lookup (
   end
 
   // ASSERTIONS
-  a_fill_line_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  a_fill_line_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (d_valid && d_fill) |-> !(d_spoiled || hit_d))
     else $error("fill return reads a line chosen as a victim after its push");
 
-  a_pin_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pin_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (~phase_a & in_valid) ? pin_set == in_set : (fill_b4 -> pin_set == d_set))
     else $error("pinned ways compared for the wrong set");
 
-  a_alloc_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_alloc_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     alloc |-> (free_q != 16'b0))
     else $error("allocation with no free miss entry");
 
-  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s2_lookup |-> $onehot0(hit_ways))
     else $error("block valid in two ways");
 
-  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s2_lookup |-> $onehot0(match_now))
     else $error("two miss entries match one block");
 
-  a_lookup_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lookup_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (s2_lookup | s2_fill) |-> phase_a)
     else $error("compare outside phase A");
 

@@ -218,11 +218,15 @@ module data_path (
   end
 
   // ASSERTIONS
-  a_fill_in_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  a_fill_in_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     low_valid |-> phase_a)
     else $error("decoded line out of phase");
 
-  a_take_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_take_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     l2rsp_take |-> !phase_a)
     else $error("L2 return taken in phase A");
 

@@ -162,11 +162,15 @@ module fill_return (
   assign pop_spoiled = head_spoiled[in_sm] | head_victim[in_sm];
 
   // ASSERTIONS
-  a_fill_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  a_fill_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> (in_permit && !in_valid && !phase_a))
     else $error("fill return in a slot without permit");
 
-  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push_valid |-> (!push_full[push_sm] && phase_a))
     else $error("push into a full fill buffer");
 

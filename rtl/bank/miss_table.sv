@@ -376,6 +376,10 @@ module miss_table (
   end
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
   logic [15:0] alloc_clash;
   logic [15:0] retry_clash;
   logic [15:0] walk_live;
@@ -388,41 +392,41 @@ module miss_table (
     end
   end
 
-  a_victim_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_victim_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ((alloc_entry != 16'b0) && alloc_has_way) |-> (alloc_clash == 16'b0 && !victim_buffered && !victim_in_flight))
     else $error("victim way is pinned by a miss entry, a fill buffer or a fill in flight");
 
-  a_retry_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_retry_unpinned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     retry_take |-> (retry_clash == 16'b0 && !victim_buffered && !victim_in_flight))
     else $error("retried way is pinned by a miss entry, a fill buffer or a fill in flight");
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (alloc_entry & active) == 16'b0)
     else $error("allocation into an active miss entry");
 
-  a_merge_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_merge_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (merge_entry & (draining | marked | ~active)) == 16'b0)
     else $error("merge into a drained, marked or free miss entry");
 
-  a_return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     l2rsp_take |-> state[l2rsp_entry] == WAIT_L2)
     else $error("L2 return for an entry not waiting for one");
 
   // The walk's record in flight is pinned through its entry, which stays in DRAIN
   // until that record is pushed.
-  a_step_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_step_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     walk_step |-> (draining[walk_step_entry] && walk_count[walk_step_entry] != 7'd0))
     else $error("walk step for an entry that is not draining");
 
-  a_drain_waiters: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_drain_waiters: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (draining & ~walk_live) == 16'b0)
     else $error("draining entry with no record left");
 
-  a_join_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_join_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (joined & ~active) == 16'b0)
     else $error("waiter joins a free miss entry");
 
-  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_count == 5'($countones(~active)))
     else $error("free entry count out of step");
 

@@ -151,19 +151,23 @@ module waiter_list (
   assign walk_step_next = record_q[5:0];
 
   // ASSERTIONS
-  a_record_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  a_record_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     record_valid |-> (record_q[20] && !free_map[walk_index]))
     else $error("walk read a free waiter record");
 
-  a_record_take_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_record_take_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     record_take |-> free_map[free_index])
     else $error("allocation with no free waiter record");
 
-  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_count == 7'($countones(free_map)))
     else $error("free record count out of step");
 
-  a_access_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_access_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(write_valid && phase_a))
     else $error("waiter record write in phase A");
 

@@ -160,19 +160,23 @@ module apb_regs (
   assign apb_control = control_q;
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
+
+  always @(posedge apb_clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
 
   // Sampled mid-cycle: pready rises at the edge that ends the setup phase, before
   // the master raises penable for the access phase.
-  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (rst_n !== 1'b1)
+  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     apb_pready |-> apb_psel && apb_penable);
 
-  a_one_completion: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
+  a_one_completion: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     apb_pready |=> !apb_pready);
 
-  a_request_after_release: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
+  a_request_after_release: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $rose(req_q) |-> !$past(ack_sync));
 
-  a_held_under_request: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1)
+  a_held_under_request: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     req_q && $past(req_q) |-> $stable({write_q, index_q, control_q}));
 
 endmodule

@@ -293,14 +293,18 @@ module bank_station (
   assign hub_l2rsp_credit = l2rsp_credit_q;
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
 
-  a_l2req_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  a_l2req_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     l2req_credit_q <= L2REQ_CREDITS);
 
-  a_l2rsp_arrives_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_l2rsp_arrives_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hub_l2rsp_valid |-> !l2rsp_valid_q);
 
-  a_fill_with_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fill_with_permit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_valid && !rsp_beat |-> $past(slot_permit_q, 6) && $past(slot_phase_q, 6));
 
 endmodule

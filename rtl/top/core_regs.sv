@@ -270,8 +270,12 @@ module core_regs (
   assign core_busy = busy_q;
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
 
-  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  a_one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     start |-> !active_q && !ack_q);
 
 endmodule

@@ -539,25 +539,29 @@ module crossbar_hub (
   assign east_stat_marked = stat_marked_q;
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
 
-  a_east_credit_range: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1)
+  always @(posedge clk) if (core_rst_n === 1'b0) reset_seen <= 1'b1;
+
+  a_east_credit_range: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1 || !reset_seen)
     east_credit_q <= EAST_CREDITS);
 
   // The local selects must follow the slot counter.
   for (genvar b = 0; b < 8; b++) begin : g_request_select_check
-    a_request_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    a_request_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
       g_request_mux[b].select_q == 8'(1) << (3'(b) - slot_q + 3'd1)
       && g_request_mux[b].source_q == 3'(b) - slot_q + 3'd1
       && g_request_mux[b].select_phase_q == phase_q);
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_return_select_check
-    a_return_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    a_return_select: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
       g_return_mux[k].select_q == {SLICES{8'(1) << (slot_q + 3'd3 + 3'(k))}});
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_l2req_check
-    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1)
+    a_l2req_buffer_room: assert property (@(posedge clk) disable iff (l2req_rst_n !== 1'b1 || !reset_seen)
       bank_l2req_valid[b] |-> !l2req_full_q[b][l2req_write_q[b]]);
   end
 

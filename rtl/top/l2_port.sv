@@ -290,20 +290,24 @@ module l2_port (
   assign l2_rsp_credit = credit_out_q;
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
 
-  a_return_buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  a_return_buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     land_valid_q |-> !(&return_full_q));
 
-  a_bank_credit_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_bank_credit_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (bank_credit_q & ~bank_busy_q) == 8'd0);
 
-  a_request_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hub_l2req_valid |-> !request_full_q[request_write_q]);
 
-  a_request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     l2_req_valid && !l2_req_ready |=> l2_req_valid && $stable(l2_req_data));
 
-  a_pick_one_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pick_one_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(pick_q) && (pick_valid_q == (pick_q != '0)));
 
 endmodule

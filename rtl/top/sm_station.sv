@@ -241,21 +241,25 @@ module sm_station #(
   end
 
   // ASSERTIONS
+  // Checked only once the reset has acted, because gate-level runs start from random states.
+  bit reset_seen = 1'b0;
 
-  a_accept_open_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+
+  a_accept_open_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     req_ready |-> phase_q && $past(req_open[3], 2) && $past(req_valid)
                   && $past(req_data[2:0]) == $past(req_open[2:0], 2));
 
-  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credit_q <= CREDITS);
 
-  a_return_in_permitted_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_return_in_permitted_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_valid_q && !phase_q |-> permit_history_q[5]);
 
-  a_return_beats: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_return_beats: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_valid_q |-> rsp_beat_q == phase_q);
 
-  a_return_pairs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_return_pairs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_valid_q && !rsp_beat_q |=> rsp_valid_q && rsp_beat_q && rsp_id_q == $past(rsp_id_q));
 
 endmodule
