@@ -46,10 +46,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
 
+# The bits of the clk chains are listed one by one, because a pattern on a bus port
+# matched none of them in sign-off's reading.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
 set core_inputs [concat [get_ports {sm* l2_* test_mode scan_en} -filter "direction == input"] \
-    [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-5])\]}]]
+    [get_ports $core_scan_in]]
 set core_outputs [concat [get_ports {sm* l2_*} -filter "direction == output"] \
-    [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-5])\]}]]
+    [get_ports $core_scan_out]]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[36]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[36]}]
 

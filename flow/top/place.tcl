@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/top/scan.tcl
+source flow/top/regions.tcl
 set reports build/texture_cache/reports
 file mkdir build/texture_cache/place
 
@@ -23,20 +24,29 @@ set_wire_rc -signal -layers {M4 M5}
 # and the return data crossed it within one cycle. Every unit's registers are therefore
 # held in a region derived from the placed banks:
 # - a bank station in a band of the spine along its bank's pin edge
-# - an SM station in the middle of the spine within its SM's span, or in the outer part of
-#   the hub next to its pins where that span meets the hub
+# - an SM station in a band at the middle of the spine within its SM's span, or in the
+#   outer part of the hub next to its pins where that span meets the hub
 # - the hub between bank pairs 1 and 2, over the spine and 30 um to either side of it
-# Regions must not overlap, or detailed placement fails.
+# Regions must not overlap, or detailed placement fails. The placer keeps every other cell
+# out of them, so the bands are cut to what their registers need. With bands that filled the
+# spine, the repeaters of the spine's wires were pushed to the die's edge rows and the
+# channels, 100 to 300 um off their nets. Rows are left free between the bands for them.
 # - the APB registers, the APB reset and the core registers together in the last 60 um of
 #   the spine before the east region. The APB handshake bounds their crossing to one core
 #   period, and its address decode runs from one to the other. In the 26 um east region
 #   itself the counters were strung along its 230 um height, and the APB registers,
 #   spread along their pins, missed the bound by 830 ps. The APB pins have 4 ns to spare.
-# The L2 port is left free. Gates and buffers join no region.
+# - the L2 port in the east region, over the span of the L2 pins and 30 um beyond. Left
+#   free, its request buffer was drawn 340 um towards the hub, and the L2 request outputs,
+#   which have 290 ps after their budget, missed by 150 ps.
+# Gates join their unit's region as given below.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 1.08]
-set band [ord::microns_to_dbu 10.0]
+set row [ord::microns_to_dbu 0.27]
+set band [expr {22 * $row}]
+set sm_band [expr {18 * $row}]
+set sm_gap [expr {2 * $row}]
 set hub_reach [ord::microns_to_dbu 30.0]
 
 set north {}
@@ -51,7 +61,7 @@ set north [lsort -integer -index 1 $north]
 set south [lsort -integer -index 1 $south]
 set spine_low [expr {[lindex $south 0 4] + $halo}]
 set spine_high [expr {[lindex $north 0 2] - $halo}]
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set spine_middle [expr {$spine_low + (($spine_high - $spine_low) / 2 / $row) * $row}]
 set hub_low [expr {[lindex $north 1 3] + $halo}]
 set hub_high [expr {[lindex $north 2 1] - $halo}]
 set east_low [expr {[lindex $north 3 3] + $halo}]
@@ -105,9 +115,9 @@ for {set sm 0} {$sm < 8} {incr sm} {
             set box [list $x0 [$core yMin] $x1 [expr {$spine_low - $hub_reach}]]
         }
     } elseif {$sm < 4} {
-        set box [list $x0 $spine_middle $x1 [expr {$spine_high - $band}]]
+        set box [list $x0 [expr {$spine_middle + $sm_gap}] $x1 [expr {$spine_middle + $sm_gap + $sm_band}]]
     } else {
-        set box [list $x0 [expr {$spine_low + $band}] $x1 $spine_middle]
+        set box [list $x0 [expr {$spine_middle - $sm_gap - $sm_band}] $x1 [expr {$spine_middle - $sm_gap}]]
     }
     fence sm_station$sm $box [list "g_sm\[$sm\].u_station."]
 }
@@ -116,11 +126,132 @@ fence hub [list $hub_low [expr {$spine_low - $hub_reach}] $hub_high [expr {$spin
 fence registers [list $registers_low [expr {$spine_low + $band}] $east_low [expr {$spine_high - $band}]] \
     {u_core_regs. u_apb_regs. u_apb_reset.}
 
+set l2_low [$core yMax]
+set l2_high [$core yMin]
+foreach bterm [$block getBTerms] {
+    if {![string match l2_* [$bterm getName]]} { continue }
+    lassign [$bterm getFirstPinLocation] ok x y
+    set l2_low [expr {min($l2_low, $y)}]
+    set l2_high [expr {max($l2_high, $y)}]
+}
+set l2_reach [ord::microns_to_dbu 30.0]
+fence l2_port [list $east_low [expr {max([$core yMin], $l2_low - $l2_reach)}] \
+    [$core xMax] [expr {min([$core yMax], $l2_high + $l2_reach)}]] {u_l2_port.}
+
+# UNIT GATES
+# The flat netlist names no gate after its unit, and the placer keeps every cell that is
+# not in a region out of it. Left free, the hub's muxes were strung along the whole spine
+# (the return data of one bank ran 2,700 um through gates in the channels and the east
+# region on the way to a hub register 180 um away), and each station's own logic sat
+# outside its band. Gates therefore join a unit by connectivity: a gate whose loads all
+# belong to the unit, found back from its registers, and a gate whose inputs all come from
+# it. The hub goes first, so that the request muxes, which only the hub's registers feed,
+# stay in the hub and not at the bank stations that they serve. Clock and scan pins start
+# no cone, and a gate that drives a port stays free.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc is_gate {inst} {
+    set master [$inst getMaster]
+    expr {![$master isSequential] && ![$master isBlock] && [$master getType] eq "CORE"}
+}
+
+proc data_inputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} { continue }
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+proc claim_gates {name} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $name]
+    set members [$group getInsts]
+
+    # back from the registers
+    set queue $members
+    set back 0
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach net [data_inputs $inst] {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_gate $driver] || [$driver getGroup] ne "NULL"} { continue }
+            set inside 1
+            foreach output [output_nets $driver] {
+                if {[llength [$output getBTerms]]} { set inside 0; break }
+                foreach load [$output getITerms] {
+                    if {[$load isOutputSignal]} { continue }
+                    set owner [[$load getInst] getGroup]
+                    if {$owner eq "NULL" || [$owner getName] ne $name} { set inside 0; break }
+                }
+                if {!$inside} { break }
+            }
+            if {!$inside} { continue }
+            $group addInst $driver
+            lappend queue $driver
+            incr back
+        }
+    }
+
+    # forward from the unit
+    set queue [$group getInsts]
+    set forward 0
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach net [output_nets $inst] {
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![is_gate $gate] || [$gate getGroup] ne "NULL"} { continue }
+                set inside 1
+                foreach input [data_inputs $gate] {
+                    set driver [driver_of $input]
+                    if {$driver eq "" || [$driver getGroup] eq "NULL" || [[$driver getGroup] getName] ne $name} {
+                        set inside 0
+                        break
+                    }
+                }
+                if {!$inside} { continue }
+                $group addInst $gate
+                lappend queue $gate
+                incr forward
+            }
+        }
+    }
+    puts "region $name: $back gates back from its registers and $forward fed by it added"
+}
+
+claim_gates hub
+foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getName] ne "hub"} { claim_gates [$region getName] }
+}
+
 # GLOBAL PLACEMENT
 # The free area outside the banks is mostly empty, so a high target density keeps
 # each unit packed near the pins and bank edges that it serves.
+# Placement is not timing driven. In that mode the placer keeps the buffers of its trial
+# repairs (36,000 of them), places them before their nets' sinks are known and strings
+# the fan-out of each return bit across the hub and back: 82,000 cells and -190 ps, against
+# 58,000 cells and +37 ps when repair_design buffers the placed nets.
 set density 0.6
-global_placement -timing_driven -density $density -random_seed 1
+global_placement -density $density -random_seed 1
 write_db build/texture_cache/place/global_place.odb
 
 # SCAN CHAINS
@@ -141,11 +272,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
+adopt_cells
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+adopt_cells
 detailed_placement
 improve_placement
 check_placement

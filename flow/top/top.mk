@@ -5,9 +5,9 @@ TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/
 
 # The top sees each bank through the abstract of the bank's own flow.
 export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
-export BANK_LIB ?= build/texture_bank/abstract/texture_bank.lib
+export BANK_LIB ?= build/texture_bank/abstract/texture_bank_slow.lib
 
-.PHONY: image-top
+.PHONY: image-top paths-top
 
 # TOP SYNTHESIS
 # texture_bank stays a black box, timed by its Liberty view.
@@ -40,11 +40,16 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 place-top: $(TOP)/place/place.odb
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) flow/platform.tcl flow/top/place.tcl flow/top/scan.tcl,$(ROUTER))
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) flow/platform.tcl flow/top/place.tcl flow/top/regions.tcl flow/top/scan.tcl,$(ROUTER))
 
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/top/place.tcl,$(@D)/place.log)
+
+# WORST PATHS OF THE PLACEMENT
+# Wire along each segment, and where the start and end registers lie against their regions.
+paths-top: $(TOP)/place/place.odb
+	$(call layout_stage,flow/top/paths.tcl,$(TOP)/reports/paths.log)
 
 # TOP PICTURE
 # Only the GUI mode draws with display controls, and it needs the offscreen platform.
