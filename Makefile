@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-bank floorplan-bank pdn-bank place-bank image-bank \
+.PHONY: all synth-bank floorplan-bank pdn-bank place-bank cts-bank global-route-bank route-bank \
+        check-bank-clocks gds-bank abstract-bank image-bank image-bank-routed \
         synth-top floorplan-top place-top test model clean FORCE
 
 BANK := build/texture_bank
@@ -58,6 +59,67 @@ $(BANK)/place/inputs.sha: $(BANK)/pdn/pdn.odb FORCE
 $(BANK)/place/place.odb: $(BANK)/place/inputs.sha
 	$(call layout_stage,flow/bank/place.tcl,$(@D)/place.log)
 
+# BANK CLOCK TREE
+cts-bank: $(BANK)/cts/cts.odb
+
+$(BANK)/cts/inputs.sha: $(BANK)/place/place.odb FORCE
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/cts.tcl flow/bank/clock_report.tcl,$(ROUTER) $(CTS_ARGS))
+
+$(BANK)/cts/cts.odb: $(BANK)/cts/inputs.sha
+	$(call layout_stage,flow/bank/cts.tcl,$(@D)/cts.log)
+
+# BANK GLOBAL ROUTE
+global-route-bank: $(BANK)/global_route/global_route.odb
+
+$(BANK)/global_route/inputs.sha: $(BANK)/cts/cts.odb FORCE
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/global_route.tcl flow/bank/clock_report.tcl flow/bank/congestion.tcl,$(ROUTER))
+
+$(BANK)/global_route/global_route.odb: $(BANK)/global_route/inputs.sha
+	$(call layout_stage,flow/bank/global_route.tcl,$(@D)/global_route.log)
+
+# BANK DETAILED ROUTE AND FILL
+route-bank: $(BANK)/final/texture_bank.odb
+
+$(BANK)/final/inputs.sha: $(BANK)/global_route/global_route.odb FORCE
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/route.tcl flow/bank/clock_report.tcl,$(ROUTER) $(ROUTE_DESPITE_OVERFLOW))
+
+$(BANK)/final/texture_bank.odb: $(BANK)/final/inputs.sha
+	$(call layout_stage,flow/bank/route.tcl,$(@D)/route.log)
+
+# BANK PORT REGISTERS AGAINST THE MEAN CLOCK ARRIVAL
+check-bank-clocks: $(BANK)/final/texture_bank.odb
+	CHECK_DB=$< $(call layout_stage,flow/bank/check_clocks.tcl,$(BANK)/reports/check_clocks.log)
+
+# BANK GDS
+# The SRAMs have no layout in the kit and stay empty cells, which sign-off takes as black boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+gds-bank: $(BANK)/final/texture_bank.gds
+
+$(BANK)/final/texture_bank.gds: $(BANK)/final/texture_bank.odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(BANK)/final/texture_bank.def --top texture_bank \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(foreach ram,fakeram_256x128 fakeram7_64x28 fakeram7_64x21,$(PLATFORM_DIR)/lef/$(ram).lef),--lef $(lef)) \
+		$(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--black-box 'fakeram.*' --out $@ > $(BANK)/final/gds.log 2>&1 || { tail -20 $(BANK)/final/gds.log; exit 1; }
+
+# BANK ABSTRACT AND TIMING VIEWS
+# Each corner's view is written in a session of its own.
+ABSTRACT := $(BANK)/abstract
+abstract-bank: $(ABSTRACT)/texture_bank.lef $(ABSTRACT)/texture_bank_fast.lib $(ABSTRACT)/texture_bank_typical.lib
+
+$(ABSTRACT)/inputs.sha: $(BANK)/final/texture_bank.odb FORCE
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/abstract.tcl flow/bank/check_abstract.py,$(ROUTER))
+
+$(ABSTRACT)/texture_bank.lef $(ABSTRACT)/texture_bank_slow.lib &: $(ABSTRACT)/inputs.sha
+	VIEW_CORNER=slow $(call layout_stage,flow/bank/abstract.tcl,$(ABSTRACT)/slow.log)
+	python3 flow/bank/check_abstract.py $(ABSTRACT)/texture_bank.lef --netlist $(BANK)/final/texture_bank.v \
+		> $(ABSTRACT)/check.log 2>&1 || { tail -20 $(ABSTRACT)/check.log; exit 1; }
+
+$(ABSTRACT)/texture_bank_%.lib: $(ABSTRACT)/inputs.sha
+	VIEW_CORNER=$* $(call layout_stage,flow/bank/abstract.tcl,$(ABSTRACT)/$*.log)
+
 # BANK PICTURE
 image-bank: doc/images/texture_bank_placed.png
 
@@ -69,15 +131,21 @@ doc/images/texture_bank_placed.png: $(BANK)/image/inputs.sha
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/bank/image.tcl > $(BANK)/image/image.log 2>&1 \
 		|| { tail -20 $(BANK)/image/image.log; exit 1; }
 
+image-bank-routed: doc/images/texture_bank_routed.png
+
+$(BANK)/image/routed.sha: $(BANK)/final/texture_bank.odb FORCE
+	@$(call stamp,$(BANK)/final/texture_bank.def flow/bank/image_routed.tcl,openroad)
+
+doc/images/texture_bank_routed.png: $(BANK)/image/routed.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/bank/image_routed.tcl > $(BANK)/image/routed.log 2>&1 \
+		|| { tail -20 $(BANK)/image/routed.log; exit 1; }
+
 # TOP LEVEL
-synth-top floorplan-top place-top:
-	@echo "$@: the top level's flow is not written yet" >&2
-	@exit 1
+include flow/top/top.mk
 
 # TESTS AND MODELS
-test:
-	@echo "test: no testbench is wired in yet" >&2
-	@exit 1
+test: ci
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -89,3 +157,5 @@ endif
 
 clean:
 	rm -rf build/texture_bank build/texture_cache
+
+include ci.mk

@@ -31,6 +31,28 @@ proc read_platform_libs {} {
     }
 }
 
+# Timing views of named corners (slow, fast, typical), for repair at several corners and
+# for the abstract's views, which are written one corner a session. The SRAMs have one view,
+# which serves every corner.
+proc read_corner_libs {corners} {
+    global lib_dir sram_masters
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [dict get {slow SS fast FF typical TT} $corner]
+        foreach vt {LVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $lib_dir/$master.lib
+        }
+    }
+}
+
 # Stage summary: slack at the slow corner, area and cell count
 proc write_stage_report {stage} {
     set block [ord::get_db_block]
@@ -47,6 +69,7 @@ proc write_stage_report {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + $area}]
         if {[$master getType] eq "CORE_WELLTAP"} continue
         incr cells

@@ -31,3 +31,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Port budgets of the bank against the mean clock arrival at its registers. Every bank port
+# meets a register of its bank station beside the bank's edge, which takes 150 ps on each
+# side of the cycle; the tester's shift budget of 2.5 ns is the top's.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -28,7 +28,9 @@ write_stage_report global_place
 stitch_scan_chains 4
 
 # REPAIR
-# Slew and load repair also gives scan_en, which reaches every flop, its buffer tree.
+# Every port gets a buffer of its own, so that the top sees one known load and drive at each
+# pin. Slew and load repair also gives scan_en, which reaches every flop, its buffer tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
