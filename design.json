@@ -74,7 +74,8 @@
       "+test=reset_apb",
       "+test=illegal",
       "+test=rules",
-      "+test=starve"
+      "+test=starve",
+      "+test=replacement"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,6 +98,8 @@ module tb_l2_model
         credits++;
         void'(credit_arrival.pop_front());
       end
+      if (credits > L2_CREDITS)
+        report_error(cycle, $sformatf("l2_rsp_credit: the L2 holds %0d credits, more than its %0d", credits, L2_CREDITS));
 
       // departures, earliest due first
       pick = -1;

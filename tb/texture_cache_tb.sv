@@ -1055,6 +1055,7 @@ module texture_cache_tb;
     int waits;
     bit cut_in_access;
     longint fall;
+    int owed_resets;
 
     build_reset_traffic(320, 0);
     repeat (700) @(posedge clk);
@@ -1105,6 +1106,39 @@ module texture_cache_tb;
     #(period_ns * 0.44);
     rst_n = 1'b1;
     wait_drained("traffic after the second core reset", 8000);
+    check_counters();
+
+    // resets at eight phases of a burst of L2 returns
+    owed_resets = 0;
+    for (int i = 0; i < 8; i++) begin
+      int owed;
+      for (int k = 0; k < SMS; k++)
+        for (int n = 0; n < 20; n++)
+          push(k, FMT_BC1, RESET_BASE + 34'h10_0000 * 34'(i + 1) + 34'((k * 20 + n) * 8 + n % 8));
+      @(posedge clk iff l2_rsp_valid === 1'b1);
+      repeat (2 + 3 * i) @(posedge clk);
+      #(period_ns * (0.15 + 0.1 * i));
+      owed = int'(u_scoreboard.l2_deliveries - u_scoreboard.l2_credits);
+      if (owed > 0)
+        owed_resets++;
+      rst_n = 1'b0;
+      fall = cycle;
+      while (cycle < fall + 40)
+        @(posedge clk);
+      for (int k = 0; k < SMS; k++)
+        l1_stream[k].delete();
+      #(period_ns * 0.52);
+      rst_n = 1'b1;
+      repeat (80) @(posedge clk);
+      $display("core reset %0d: %0d L2 credits owed at the fall, the L2 holds %0d credits after it", i, owed, u_l2.credits);
+      if (u_l2.credits != L2_CREDITS || u_l2.credit_arrival.size() != 0)
+        report_error(cycle, $sformatf("l2_rsp_credit: the L2 holds %0d credits and %0d on their way after core reset %0d, expected exactly %0d",
+                                      u_l2.credits, u_l2.credit_arrival.size(), i, L2_CREDITS));
+    end
+    if (owed_resets < 4)
+      report_error(cycle, $sformatf("reset_core: only %0d of 8 resets fell while L2 credits were owed", owed_resets));
+    build_reset_traffic(40, 128);
+    wait_drained("traffic after the resets in an L2 burst", 8000);
     check_counters();
   endtask
 
@@ -1327,6 +1361,461 @@ module texture_cache_tb;
     check_counters();
   endtask
 
+  // REPLACEMENT
+  // The bench keeps every set's ways and pseudo-LRU bits as the Replacement
+  // rule gives them, and follows each accepted lookup and each L2 return of
+  // the sets that it models. Tests keep lookups of one set two slots apart.
+  localparam logic [24:0] REPLACE_TAG = 25'h0D2_A000;
+  localparam int POOL_BLOCKS = 8;
+
+  bit model_on;
+  bit model_active [512];
+  block_key_t model_key [512][4];
+  logic [3:0] model_valid [512];
+  logic [3:0] model_pinned [512];
+  logic [2:0] model_bits [512];            // {p2, p1, p0}
+  int model_expected [block_key_t];        // fetches that the rule calls for
+  int model_fetched [block_key_t];
+  block_key_t model_tag_key [128];
+  int model_lookups;
+  int model_misses;
+  int model_pinned_choices;
+  int model_dropped;
+
+  function automatic int model_victim(int index);
+    logic [3:0] free;
+    logic [2:0] p;
+    bit left_free;
+    bit right_free;
+    free = ~model_pinned[index];
+    p = model_bits[index];
+    left_free = free[0] || free[1];
+    right_free = free[2] || free[3];
+    if (!left_free && !right_free)
+      return -1;
+    if (right_free && (p[0] || !left_free))
+      return free[3] && (p[2] || !free[2]) ? 3 : 2;
+    return free[1] && (p[1] || !free[0]) ? 1 : 0;
+  endfunction
+
+  function automatic void model_touch(int index, int way);
+    model_bits[index][0] = ~way[1];
+    if (way[1])
+      model_bits[index][2] = ~way[0];
+    else
+      model_bits[index][1] = ~way[0];
+  endfunction
+
+  function automatic void model_lookup(longint at, int sm, logic [47:0] data);
+    block_key_t key;
+    int index;
+    int victim;
+    key = key_of(data[36:34], data[33:0]);
+    index = int'(data[8:0]);
+    if (!model_active[index] || !format_legal(data[36:34]))
+      return;
+    model_lookups++;
+    for (int w = 0; w < 4; w++)
+      if (model_valid[index][w] && model_key[index][w] == key) begin
+        model_touch(index, w);
+        u_scoreboard.trace(key[33:0], $sformatf("rule: hit on way %0d leaves %s", w, model_text(index)));
+        return;
+      end
+    for (int w = 0; w < 4; w++)
+      if (model_pinned[index][w] && !model_valid[index][w] && model_key[index][w] == key)
+        return;
+    victim = model_victim(index);
+    if (victim < 0) begin
+      report_error(at, $sformatf("replacement: sm%0d missed on %s with every way of its set pinned, which the test never arranges",
+                                 sm, key_text(key)));
+      model_active[index] = 0;
+      return;
+    end
+    if (model_pinned[index] != '0)
+      model_pinned_choices++;
+    model_misses++;
+    u_scoreboard.trace(key[33:0], $sformatf("rule: %s takes way %0d of %s", key_text(key), victim, model_text(index)));
+    model_key[index][victim] = key;
+    model_valid[index][victim] = 1'b0;
+    model_pinned[index][victim] = 1'b1;
+    if (!model_expected.exists(key))
+      model_expected[key] = 0;
+    model_expected[key]++;
+  endfunction
+
+  function automatic void model_fill(block_key_t key);
+    int index;
+    index = int'(key[8:0]);
+    if (!model_active[index])
+      return;
+    for (int w = 0; w < 4; w++)
+      if (model_pinned[index][w] && !model_valid[index][w] && model_key[index][w] == key) begin
+        model_valid[index][w] = 1'b1;
+        model_touch(index, w);
+        u_scoreboard.trace(key[33:0], $sformatf("rule: tag write of %s leaves %s", key_text(key), model_text(index)));
+        return;
+      end
+  endfunction
+
+  // Pins end once every fill return of the set has gone, which the callers
+  // make sure of by draining first.
+  function automatic void model_unpin();
+    for (int i = 0; i < 512; i++)
+      model_pinned[i] = '0;
+  endfunction
+
+  function automatic string model_text(int index);
+    string text;
+    text = $sformatf("p0 %0d p1 %0d p2 %0d,", model_bits[index][0], model_bits[index][1], model_bits[index][2]);
+    for (int w = 0; w < 4; w++)
+      text = {text, $sformatf(" way %0d %s%s", w, model_valid[index][w] ? "" : "(no line) ", key_text(model_key[index][w]))};
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && model_on) begin
+      for (int k = 0; k < SMS; k++)
+        if (dut_req_valid[k] === 1'b1 && sm_req_ready[k] === 1'b1)
+          model_lookup(cycle, k, dut_req_data[k]);
+      if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1) begin
+        block_key_t key;
+        key = key_of(l2_req_data[36:34], l2_req_data[33:0]);
+        model_tag_key[l2_req_data[43:37]] = key;
+        if (!model_fetched.exists(key))
+          model_fetched[key] = 0;
+        model_fetched[key]++;
+      end
+      if (l2_rsp_valid === 1'b1)
+        model_fill(model_tag_key[l2_rsp_tag]);
+    end
+  end
+
+  // A block that the rule keeps must hit with no fetch, and a victim that is
+  // read again must be fetched again.
+  task automatic check_model(string what);
+    foreach (model_expected[key]) begin
+      int index;
+      int fetched;
+      index = int'(key[8:0]);
+      fetched = model_fetched.exists(key) ? model_fetched[key] : 0;
+      if (model_active[index] && fetched != model_expected[key]) begin
+        report_error(cycle, $sformatf("replacement, %s: %s (bank %0d set %0d) fetched %0d times, expected %0d; the rule leaves %s",
+                                      what, key_text(key), key[2:0], key[8:3], fetched, model_expected[key], model_text(index)));
+        model_active[index] = 0;
+        model_dropped++;
+      end
+    end
+    foreach (model_fetched[key]) begin
+      int index;
+      index = int'(key[8:0]);
+      if (model_active[index] && !model_expected.exists(key)) begin
+        report_error(cycle, $sformatf("replacement, %s: %s (bank %0d set %0d) fetched, though the rule keeps it or never asked for it; %s",
+                                      what, key_text(key), key[2:0], key[8:3], model_text(index)));
+        model_active[index] = 0;
+        model_dropped++;
+      end
+    end
+  endtask
+
+  function automatic block_key_t pool_key(int index, int n);
+    logic [63:0] mixed;
+    logic [33:0] addr;
+    mixed = mix64(64'(index * POOL_BLOCKS + n) ^ 64'h5EED_0000);
+    addr = {REPLACE_TAG ^ {mixed[24:3], 3'(n)}, 9'(index)};
+    return key_of(3'(1 + (index + n) % 5), addr);
+  endfunction
+
+  function automatic int index_of(int set, int bank);
+    return set * 8 + bank;
+  endfunction
+
+  function automatic int resident_way(int index, block_key_t key);
+    for (int w = 0; w < 4; w++)
+      if (model_valid[index][w] && model_key[index][w] == key)
+        return w;
+    return -1;
+  endfunction
+
+  function automatic block_key_t absent_block(int index, int skip);
+    int found;
+    found = 0;
+    for (int n = 0; n < POOL_BLOCKS; n++) begin
+      block_key_t key;
+      bit present;
+      key = pool_key(index, n);
+      present = 0;
+      for (int w = 0; w < 4; w++)
+        if (model_key[index][w] == key && (model_valid[index][w] || model_pinned[index][w]))
+          present = 1;
+      if (!present) begin
+        if (found == skip)
+          return key;
+        found++;
+      end
+    end
+    return pool_key(index, 0);
+  endfunction
+
+  function automatic void push_key(int sm, block_key_t key);
+    push(sm, key[36:34], key[33:0]);
+  endfunction
+
+  // One lookup in every modelled set, each drained before the next step.
+  // Kind 0 to 3 reads pool block 0 to 3, kind 4 a random mix with illegal formats.
+  task automatic drained_step(string what, int kind, int step);
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int index;
+        int sm;
+        block_key_t key;
+        index = index_of(set, bank);
+        if (!model_active[index])
+          continue;
+        sm = (set + bank + step) % SMS;
+        if (kind < 4) begin
+          key = pool_key(index, kind);
+        end else begin
+          key = pool_key(index, int'(test_draw(POOL_BLOCKS)));
+          if (test_draw(8) == 0)
+            key[36:34] = test_draw(3) == 0 ? 3'd0 : test_draw(2) == 0 ? 3'd6 : 3'd7;
+        end
+        push_key(sm, key);
+      end
+    wait_drained(what, 20000);
+    model_unpin();
+    check_model(what);
+  endtask
+
+  function automatic bit sms_idle(logic [7:0] group);
+    for (int k = 0; k < SMS; k++)
+      if (group[k] && (!l1_idle[k] || l1_stream[k].size() != 0))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_sms(logic [7:0] group, string what, int limit);
+    int waited;
+    waited = 0;
+    repeat (4) @(posedge clk);
+    while (!sms_idle(group)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error(cycle, $sformatf("%s: SMs %08b not idle after %0d cycles", what, group, limit));
+        return;
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Fills of one set that return close together may write their tags in
+  // either order, which leaves the bits open. A hit in each half, two slots
+  // apart or more, sets all three bits again.
+  task automatic settle_bits(int indices [$]);
+    for (int half = 0; half < 2; half++) begin
+      foreach (indices[i])
+        if (model_active[indices[i]])
+          push_key((indices[i] + 3 * half) % SMS, model_key[indices[i]][2 * (half ^ indices[i][3]) + int'(test_draw(2))]);
+      wait_sms('1, "hits that settle the bits", 1000);
+    end
+  endtask
+
+  // Misses that pin ways at once: one to four new blocks per set from
+  // different SMs, landing in consecutive or near slots of the bank, some
+  // after a hit two slots or more ahead of them.
+  task automatic burst_round(int round);
+    int sets [2];
+    int burst_sets [$];
+    sets[0] = round;
+    sets[1] = round + 32;
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (sets[j]) begin
+        int index;
+        index = index_of(sets[j], bank);
+        if (model_active[index] && test_draw(2) == 0)
+          push_key((bank + j) % SMS, model_key[index][test_draw(4)]);
+      end
+    wait_sms('1, "burst lead hits", 400);
+
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (sets[j]) begin
+        int index;
+        int count;
+        index = index_of(sets[j], bank);
+        if (!model_active[index])
+          continue;
+        count = round < 2 ? 4 : 1 + int'(test_draw(4));
+        for (int n = 0; n < count; n++)
+          push_key((bank + 4 * j + n) % SMS, absent_block(index, n));
+      end
+    wait_drained($sformatf("burst round %0d", round), 4000);
+    model_unpin();
+    check_model($sformatf("burst round %0d", round));
+    burst_sets.delete();
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (sets[j])
+        burst_sets.push_back(index_of(sets[j], bank));
+    settle_bits(burst_sets);
+  endtask
+
+  task automatic check_held(int round, int target_sm [$], block_key_t target_key [$], string when);
+    foreach (target_key[i]) begin
+      bit waiting;
+      waiting = 0;
+      foreach (u_scoreboard.outstanding[target_sm[i]][r])
+        if (key_of(u_scoreboard.outstanding[target_sm[i]][r].fmt, u_scoreboard.outstanding[target_sm[i]][r].addr) == target_key[i])
+          waiting = 1;
+      if (!waiting)
+        report_error(cycle, $sformatf("held round %0d: the fill return of %s to sm%0d was no longer waiting %s",
+                                      round, key_text(target_key[i]), target_sm[i], when));
+    end
+  endtask
+
+  // Fill returns that wait for credits pin their ways. Each held SM leaves
+  // two fill returns waiting in every bank, in two sets. Other SMs then hit
+  // the ways that make the waiting line the rule's next victim, and miss once
+  // in each of those sets.
+  task automatic held_round(int round);
+    logic [7:0] held;
+    logic [7:0] others;
+    int target_index [$];
+    block_key_t target_key [$];
+    int target_returns [$];
+    int attacker [$];
+    int target_sm [$];
+
+    held = round == 0 ? 8'hF0 : 8'h0F;
+    others = ~held;
+
+    for (int k = 0; k < SMS; k++) begin
+      if (!held[k])
+        continue;
+      l1_config[k].hold_credits = 1;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int j = 0; j < 2; j++) begin
+          int index;
+          index = index_of((k % 4) * 16 + round * 8 + (bank % 4) + 4 * j, bank);
+          target_index.push_back(index);
+          target_key.push_back(absent_block(index, 0));
+          target_returns.push_back(u_scoreboard.deliveries.exists(target_key[$]) ? u_scoreboard.deliveries[target_key[$]].size() : 0);
+          attacker.push_back((k + 1 + 2 * j) % 4 + (round == 0 ? 0 : 4));
+          target_sm.push_back(k);
+          push_key(k, target_key[$]);
+        end
+      // Hits in other sets, three for every bank, take every open slot and so
+      // use up the return credits. Those left over go after the release.
+      for (int i = 0; i < 3 * BANKS; i++) begin
+        int index;
+        index = index_of((k % 4) * 16 + (1 - round) * 8 + i % 8, (k + 3 * i) % BANKS);
+        push_key(k, model_key[index][i % 4]);
+      end
+    end
+
+    // wait for the L2 returns of the held misses
+    begin
+      int waited;
+      bit all_back;
+      waited = 0;
+      all_back = 0;
+      while (!all_back && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+        all_back = 1;
+        foreach (target_key[i])
+          if (!u_scoreboard.deliveries.exists(target_key[i]) || u_scoreboard.deliveries[target_key[i]].size() == target_returns[i])
+            all_back = 0;
+      end
+      if (!all_back)
+        report_error(cycle, $sformatf("held round %0d: L2 returns of the held misses missing after %0d cycles", round, waited));
+    end
+    repeat (40) @(posedge clk);
+    check_held(round, target_sm, target_key, "before the hits");
+
+    // two hits that point the rule at the waiting line
+    for (int step = 0; step < 2; step++) begin
+      foreach (target_index[i]) begin
+        int way;
+        way = resident_way(target_index[i], target_key[i]);
+        if (way < 0) begin
+          report_error(cycle, $sformatf("held round %0d: %s has no line after its L2 return; %s", round,
+                                        key_text(target_key[i]), model_text(target_index[i])));
+          continue;
+        end
+        push_key(attacker[i], model_key[target_index[i]][step == 0 ? way ^ 1 : way ^ 2]);
+      end
+      wait_sms(others, $sformatf("held round %0d hits", round), 1000);
+    end
+
+    foreach (target_index[i])
+      push_key(attacker[i], absent_block(target_index[i], 0));
+    wait_sms(others, $sformatf("held round %0d misses", round), 3000);
+    check_held(round, target_sm, target_key, "after the misses");
+
+    for (int k = 0; k < SMS; k++)
+      l1_config[k].hold_credits = 0;
+    wait_drained($sformatf("held round %0d", round), 6000);
+    model_unpin();
+    check_model($sformatf("held round %0d", round));
+  endtask
+
+  task automatic run_replacement();
+    int active;
+    int empty_sets [$];
+
+    for (int i = 0; i < 512; i++) begin
+      model_active[i] = 1;
+      model_valid[i] = '0;
+      model_pinned[i] = '0;
+      model_bits[i] = '0;
+      for (int w = 0; w < 4; w++)
+        model_key[i][w] = '0;
+    end
+    model_lookups = 0;
+    model_misses = 0;
+    model_pinned_choices = 0;
+    model_dropped = 0;
+    model_on = 1;
+
+    // four misses in consecutive slots of an empty set take ways 0 to 3
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int n = 0; n < 4; n++)
+        push_key((bank + n) % SMS, pool_key(index_of(63, bank), n));
+    wait_drained("four misses into an empty set", 2000);
+    model_unpin();
+    check_model("four misses into an empty set");
+    for (int bank = 0; bank < BANKS; bank++)
+      empty_sets.push_back(index_of(63, bank));
+    settle_bits(empty_sets);
+
+    // four misses into every set, one at a time
+    for (int n = 0; n < 4; n++)
+      drained_step($sformatf("fill with block %0d", n), n, n);
+
+    for (int step = 0; step < 4; step++)
+      drained_step($sformatf("mixed lookups %0d", step), 4, step);
+
+    for (int round = 0; round < 2; round++)
+      held_round(round);
+    for (int step = 4; step < 7; step++)
+      drained_step($sformatf("mixed lookups %0d", step), 4, step);
+
+    l2_jitter = 40;
+    for (int round = 0; round < 8; round++)
+      burst_round(round);
+    l2_jitter = 0;
+    for (int step = 7; step < 11; step++)
+      drained_step($sformatf("mixed lookups %0d", step), 4, step);
+
+    active = 0;
+    for (int i = 0; i < 512; i++)
+      active += model_active[i];
+    $display("replacement: %0d lookups followed, %0d misses, %0d victims chosen beside pinned ways, %0d of 512 sets still in step",
+             model_lookups, model_misses, model_pinned_choices, active);
+    if (model_pinned_choices < 100)
+      report_error(cycle, $sformatf("replacement: only %0d victim choices beside pinned ways", model_pinned_choices));
+    check_counters();
+  endtask
+
   // RUN
   initial begin
     seed = 1;
@@ -1340,6 +1829,7 @@ module texture_cache_tb;
     status_poll_busy = 0;
     probing = 0;
     probe_busy = 0;
+    model_on = 0;
     default_settings();
 
     $display("test %s, seed %0d, clk %.3f ns", test_name, seed, period_ns);
@@ -1356,6 +1846,7 @@ module texture_cache_tb;
       "illegal": run_illegal();
       "rules": run_rules();
       "starve": run_starve();
+      "replacement": run_replacement();
       default: report_error(cycle, $sformatf("unknown test %s", test_name));
     endcase
 
