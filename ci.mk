@@ -15,7 +15,8 @@ BANK_CHECK := --level bank --lef $(CELL_LEFS) \
         stage-bank stage-top check-floorplan-bank check-floorplan-faults check-floorplan-top
 
 ci: test-model test-decode function-bank function-top flow-bank stage-bank early-bank \
-    check-floorplan-bank check-floorplan-faults flow-top stage-top early-top check-floorplan-top
+    check-floorplan-bank check-floorplan-faults equiv-bank equiv-bank-fault \
+    flow-top stage-top early-top check-floorplan-top equiv-top
 
 # MODELS AND UNIT CHECKS
 test-model:
@@ -29,12 +30,15 @@ function-top:
 	$(SIGNOFF) run signoff/texture_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_function
 
 # LAYOUT
-flow-bank: place-bank
+# The bank's global route still overflows in the band under its inner data macros, so CI
+# routes it within a time limit and the stage check holds the result to signoff/pending.
+flow-bank: export ROUTE_DESPITE_OVERFLOW = 1500
+flow-bank: route-bank abstract-bank gds-bank
 
 flow-top: place-top
 
 stage-bank: flow-bank
-	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/place.rpt
+	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/route.rpt
 
 stage-top: flow-top
 	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/place.rpt

@@ -1,8 +1,8 @@
 Protocol check
 ==============
 
-The miss protocol of ``texture_bank`` was model-checked in Murphi before
-its RTL was written. Two models in ``model/murphi`` cover it at the
+The miss protocol of ``texture_bank`` was model-checked in Murphi while
+its RTL was being written, not before it. Two models in ``model/murphi`` cover it at the
 smallest size at which requests collide. ``messages.m`` holds the messages
 between the SMs, the stations, one bank and the L2, with each agent taking
 one step at a time. ``bank_pipeline.m`` holds one bank cycle by cycle,

@@ -6,3 +6,7 @@ bench-1,texture_cache,c8ff102,bench,,,,,,,,bench-throughput.rst,workload 3.091 l
 bench-2,texture_cache,f41293c,bench,,,,,,,,bench-throughput.rst,workload 3.561 lines per cycle after the early release of miss entries; 11 of 11 pass
 top-place-2,texture_cache,fde0962,place,-1001.0,-294621.0,,,,9095.0,,top-place.rst,per-mux selects; the return data wires now bound it at -922 ps
 mutants-1,texture_cache,f41293c,mutants,,,,,,,,mutants.rst,24 of 30 caught (80%); control 18 of 20
+top-place-3,texture_cache,09b78d4,place,-379.6,-103176.0,-15.6,,,,66.2,top-place-closure.rst,scan end flops at the east edge; reset copies per unit; repair_timing; stand-in bank views
+top-place-4,texture_cache,09b78d4,place,-1431.0,-1530900.0,-15.7,,,,61.9,top-place-closure.rst,bank's own abstract; hub mux gates in no region; 108498 cells
+top-place-5,texture_cache,b0d2305,place,37.2,0.0,-15.8,,,,60.0,top-place-closure.rst,hub gates in the hub region; thin station bands; L2 fence; placement not timing-driven; 57889 cells
+top-place-6,texture_cache,b0d2305,place,39.0,0.0,-15.8,,,,60.0,top-place-closure.rst,same scripts on the current bank abstract and RTL; 57949 cells

@@ -56,7 +56,7 @@ equivalence tools named in tools/README.rst, the open tools of the machine
 
 The test command, which CI runs through `.ci/run`:
 
-    make -k ci
+    make -k -j 2 ci
 
 It runs the model and decoder unit checks, the testbench through
 `signoff run --only lock,design,bench` at both levels, the flow of each
