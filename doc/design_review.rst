@@ -124,3 +124,49 @@ Second reading
      - The L1 depth is set from the slot model at the 14-cycle hit: 24
        pending requests.
      - slot model latency sweep (Throughput)
+
+Changes after the review
+------------------------
+
+Three faults were found by the models and the testbench after the plan
+was fixed. Each changed the architecture, so each is reviewed here in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - A bank on hold sees only slots closed without a return credit. Its
+       fill returns can never leave, its entries never free and the hold
+       never falls: a cold start deadlocks.
+     - high
+     - A slot closed for the hold still takes a credit when one is free,
+       and a fill return that has waited through two slots of its pair,
+       open or closed, takes the next one.
+     - slot model (no deadlock); Murphi models, the variant without the
+       permit fails; bench ``cold``
+   * - C-2
+     - With a hold reserve of 6, only 10 of the 16 miss entries are usable,
+       and each was held until its last fill return had left, about 200
+       cycles: the texture walk gave 3.05 to 3.17 lines a cycle.
+     - high
+     - An entry is freed once its last waiter is in a fill buffer; the line
+       stays pinned by the buffers and by fill returns in flight.
+     - bench ``workload`` (3.09 to 3.56 lines a cycle); bench
+       ``replacement`` (pinning by waiting fills); bank assertion that no
+       fill reads a line chosen as a victim after its push
+   * - C-3
+     - An SM with one credit handed it to the same unused slot in every
+       rotation, because the credit loop is as long as the rotation; its
+       waiting fill returns never left.
+     - medium
+     - A station keeps one credit for every bank with a fill return waiting
+       for its SM, and opens slots only with credits beyond those.
+     - bench ``starve`` (every SM that holds its credits must fill all 12
+       places)

@@ -357,3 +357,46 @@ The hold budgets are 0 in and out.
 has about 29,000 and the top about 62,000. Eight banks give about 294,000
 placed cells and four about 178,000, so the design keeps eight banks, the
 nearer to the planned 275,000.
+
+Verification
+------------
+
+The Interface document is the specification. The testbench in tb/ was
+written from it alone and drives the top at its ports, with a model of each
+SM's L1, of the L2 (150-cycle round trip, 16 credits, 16-cycle flights) and
+of the APB master. Its scoreboard checks every return against a decoder of
+its own and the L2 model's block, the 11-cycle hit of every pair, the empty
+return position of a miss, the slot rules, the credits and the idle ports in
+reset. It has twelve runs:
+
+============ =================================================================
+run          what it checks
+============ =================================================================
+latency      a hit on each of the 64 SM-bank pairs, exactly 11 cycles
+workload     the sustained texture walk (``FIGURE lines_per_cycle``,
+             ``FIGURE max_hit_latency``), then random banks and 2D footprints
+formats      hand-worked blocks, edge endpoints, both palette orders, one
+             index in five formats, blocks one tag bit apart
+cold         cold start with random banks (hold in every bank), 4 KB-stride
+             column walk that pins all ways of a set
+merge        eight SMs on one block, requests across a fill, hits on lines
+             still draining
+invalidate   invalidate during fills, STATUS bit 0
+reset_core   core reset in traffic, eight resets in a burst of L2 returns,
+             APB answers during and after it
+reset_apb    APB reset in traffic and in an access
+illegal      formats 0, 6 and 7, ERROR and ILLEGAL
+rules        L1s that present in closed slots, for other banks and late
+starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
+replacement  the pseudo-LRU rule and pinning by waiting fill returns
+============ =================================================================
+
+The bank is tested where it stands, through the top. Sign-off runs the
+bench, its coverage (90% of lines and branches) and its mutants at both
+levels. The Python reference model gives the decoded texels and one bank's
+contents; the cycle model of the slots gives the throughput figures; the
+Murphi models check the miss protocol (Protocol check). Own checks cover
+what sign-off does not measure: the decoder unit check, the floorplan and
+scan check with its planted faults, the port-register clock check of the
+bank, the bank abstract's pins in both orientations, and the stage figures
+against the pending list.
