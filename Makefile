@@ -9,7 +9,7 @@ BANK := build/texture_bank
 BANK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC := constraints/texture_bank.func.sdc
 
-all: place-bank image-bank place-top
+all: flow-bank image-bank image-bank-routed flow-top image-top
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its command line changes, not their
