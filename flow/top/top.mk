@@ -24,6 +24,7 @@ $(TOP)/synth/inputs.sha: $(TOP)/synth/files.f FORCE
 $(TOP)/synth/synth.v: export SYNTH_BLACKBOX := texture_bank
 $(TOP)/synth/synth.v: export SYNTH_LIBERTY := $(BANK_LIB)
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha $(BANK_LIB)
+	@mkdir -p $(TOP)/reports
 	$(call synthesize,texture_cache,$(TOP_SDC),$(TOP)/synth/files.f,$(TOP)/synth)
 
 # TOP FLOORPLAN, BANKS, POWER GRID AND PINS
