@@ -8,7 +8,7 @@ const
   RECORD_COUNT: 4;
   ID_COUNT: 3;            -- outstanding requests per SM
   SM_CREDITS: 2;
-  FILL_DEPTH: 2;
+  FILL_DEPTH: 1;          -- below ID_COUNT, so the walk can stall
   RESERVE: 3;             -- slots in flight between the compare and the stations
   AGE_MAX: 1;
 
@@ -47,7 +47,6 @@ type
     marked: boolean;
     head: record_t;
     walk: 0..RECORD_COUNT;     -- records on the list
-    unsent: 0..RECORD_COUNT;   -- pushed or listed, not yet read out at b4
   end;
 
   waiter_rec: record
@@ -62,7 +61,7 @@ type
   fill_item: record
     id: id_t;
     way: way_t;
-    entry: entry_t;
+    spoiled: boolean;          -- way taken as a victim since the push
   end;
 
   fill_rec: record
@@ -83,6 +82,7 @@ type
     way: way_t;
     entry: entry_t;
     waiter_index: record_t;
+    spoiled: boolean;
   end;
 
   announce_rec: record
@@ -126,6 +126,11 @@ type
     waiter_index: record_t;
   end;
 
+  unpin_rec: record
+    valid: boolean;
+    way: way_t;
+  end;
+
 -- STATE
 
 var
@@ -148,6 +153,7 @@ var
   fill_path: fill_path_rec;
   settle: settle_rec;
   walk: walk_rec;
+  unpin: unpin_rec;            -- way released by a b4 fill read, retried in phase B
   fetch: array [entry_t] of fetch_rec;
 
   current: announce_rec;       -- slot being presented
@@ -197,9 +203,30 @@ begin
   return s != FREE & s != WAIT_WAY;
 end;
 
-function pinned(w: way_t): boolean;
+-- PINNED WAYS
+-- A way stays pinned after its entry is freed, while a fill return of its
+-- line waits in a fill buffer or has yet to read the line at b3 or b4.
+
+function held_by_entry(w: way_t): boolean;
 begin
   return exists e: entry_t do has_way(entry[e].state) & entry[e].way = w endexists;
+end;
+
+function held_by_buffer(w: way_t): boolean;
+begin
+  return exists k: sm_t do
+           exists f: 0..FILL_DEPTH-1 do f < fill[k].count & fill[k].item[f].way = w endexists
+         endexists;
+end;
+
+function held_by_stage(s: stage_rec; w: way_t): boolean;
+begin
+  return s.kind = FILL & s.way = w;
+end;
+
+function pinned(w: way_t): boolean;
+begin
+  return held_by_entry(w) | held_by_buffer(w) | held_by_stage(s2, w) | held_by_stage(s4, w);
 end;
 
 function matching(e: entry_t; b: block_t): boolean;
@@ -242,19 +269,33 @@ begin
   credits[k] := credits[k] + 1;
 end;
 
-procedure release(e: entry_t);
-begin
-  if entry[e].state = DRAIN & entry[e].walk = 0 & entry[e].unsent = 0 then
-    undefine entry[e];
-    entry[e].state := FREE;
-  endif;
-end;
-
 procedure clear_stage(var s: stage_rec);
 begin
   undefine s;
   s.kind := NONE;
   s.permit := false;
+end;
+
+-- Marks every fill return that has been pushed for the line of way w. The
+-- flag feeds only the read check below.
+procedure spoil(w: way_t);
+begin
+  for k: sm_t do
+    for f := 0 to FILL_DEPTH-1 do
+      if f < fill[k].count & fill[k].item[f].way = w then
+        fill[k].item[f].spoiled := true;
+      endif;
+    endfor;
+  endfor;
+  if held_by_stage(s2, w) then s2.spoiled := true; endif;
+  if held_by_stage(s4, w) then s4.spoiled := true; endif;
+end;
+
+procedure check_line_kept(s: stage_rec);
+begin
+  if s.spoiled then
+    error "fill return reads a line chosen as a victim after its push";
+  endif;
 end;
 
 -- COMPARE (b2)
@@ -270,9 +311,11 @@ begin
       s2.kind := FILL;
       s2.id := fill[k].item[0].id;
       s2.way := fill[k].item[0].way;
-      s2.entry := fill[k].item[0].entry;
-      for n := 1 to FILL_DEPTH-1 do
-        fill[k].item[n-1] := fill[k].item[n];
+      s2.spoiled := fill[k].item[0].spoiled;
+      for n := 0 to FILL_DEPTH-1 do
+        if n + 1 < FILL_DEPTH then
+          fill[k].item[n] := fill[k].item[n+1];
+        endif;
       endfor;
       undefine fill[k].item[FILL_DEPTH-1];
       fill[k].count := fill[k].count - 1;
@@ -355,11 +398,11 @@ begin
     a.block := s2.block;
     a.marked := false;
     a.walk := 0;
-    a.unsent := 0;
     if victim_found then
       a.way := victim;
       a.state := NEED_L2;
       valid[victim] := false;
+      spoil(victim);
     else
       a.state := WAIT_WAY;
     endif;
@@ -387,7 +430,6 @@ begin
   endif;
   entry[e].head := r;
   entry[e].walk := entry[e].walk + 1;
-  entry[e].unsent := entry[e].unsent + 1;
   s2.kind := MISS;
   undefine s2.waiter_index;
 end;
@@ -483,7 +525,7 @@ begin
   if fill[k].count < FILL_DEPTH then
     fill[k].item[fill[k].count].id := waiter[r].id;
     fill[k].item[fill[k].count].way := entry[e].way;
-    fill[k].item[fill[k].count].entry := e;
+    fill[k].item[fill[k].count].spoiled := false;
     fill[k].count := fill[k].count + 1;
     if waiter[r].has_next then
       entry[e].head := waiter[r].next;
@@ -491,6 +533,10 @@ begin
       undefine entry[e].head;
     endif;
     entry[e].walk := entry[e].walk - 1;
+    if entry[e].walk = 0 then
+      undefine entry[e];
+      entry[e].state := FREE;
+    endif;
     undefine waiter[r];
     waiter[r].used := false;
     waiter[r].written := false;
@@ -513,30 +559,39 @@ begin
   endfor;
 end;
 
-procedure retry_wait_way();
-var done: boolean; choices: 0..WAY_COUNT;
+-- The b4 read of a fill return releases its way when nothing else holds
+-- it. The fill itself no longer counts, and a fill behind it in b2 does.
+procedure release_way();
+var w: way_t;
 begin
-  done := false;
-  for e: entry_t do
-    if !done & entry[e].state = WAIT_WAY then
-      choices := 0;
-      for w: way_t do
-        if !pinned(w) then choices := choices + 1; endif;
-      endfor;
-      if choices > 1 then
-        error "two ways freed for one waiting entry";
-      endif;
-      for w: way_t do
-        if !done & !pinned(w) then
-          done := true;
-          entry[e].way := w;
-          entry[e].state := NEED_L2;
-          valid[w] := false;
+  w := s4.way;
+  if !held_by_entry(w) & !held_by_buffer(w) & !held_by_stage(s2, w) then
+    unpin.valid := true;
+    unpin.way := w;
+  endif;
+end;
+
+procedure retry_wait_way();
+var done: boolean; w: way_t;
+begin
+  if unpin.valid then
+    w := unpin.way;
+    done := false;
+    for e: entry_t do
+      if !done & entry[e].state = WAIT_WAY then
+        done := true;
+        if pinned(w) then
+          error "retried way is pinned";
         endif;
-      endfor;
-      done := true;
-    endif;
-  endfor;
+        entry[e].way := w;
+        entry[e].state := NEED_L2;
+        valid[w] := false;
+        spoil(w);
+      endif;
+    endfor;
+  endif;
+  undefine unpin;
+  unpin.valid := false;
 end;
 
 procedure l2_request();
@@ -613,12 +668,14 @@ begin
       compare();
     endif;
 
+    if s4.kind = FILL then
+      check_line_kept(s4);
+    endif;
     if s4.kind = HIT | s4.kind = FILL then
       check_texels(high23[s4.way], s4.sm, s4.id);
     endif;
     if s4.kind = FILL then
-      entry[s4.entry].unsent := entry[s4.entry].unsent - 1;
-      release(s4.entry);
+      release_way();
     endif;
 
     if fill_path.step = 1 then
@@ -641,6 +698,9 @@ begin
   else
 
     -- b3 read of macros 0 and 1, record write
+    if s2.kind = FILL then
+      check_line_kept(s2);
+    endif;
     if s2.kind = HIT | s2.kind = FILL then
       check_texels(low01[s2.way], s2.sm, s2.id);
     endif;
@@ -794,6 +854,8 @@ begin
   settle.busy := false;
   undefine walk;
   walk.busy := false;
+  undefine unpin;
+  unpin.valid := false;
 end;
 
 -- OWNERSHIP
@@ -878,6 +940,15 @@ cover "two waiters on one entry"
 
 cover "entry waits for a way"
   exists e: entry_t do entry[e].state = WAIT_WAY endexists;
+
+cover "waiting entry retried after a fill read its way"
+  unpin.valid & exists e: entry_t do entry[e].state = WAIT_WAY endexists;
+
+cover "fill return waits on the line of a freed entry"
+  exists w: way_t do held_by_buffer(w) & !held_by_entry(w) endexists;
+
+cover "walk stalls on a full fill buffer"
+  walk.busy & phase = 1 & fill[waiter[walk.waiter_index].sm].count = FILL_DEPTH;
 
 cover "last waiter record taken"
   free_records() = 0;

@@ -7,9 +7,9 @@ const
   ENTRY_COUNT: 2;
   RECORD_COUNT: 3;
   ID_COUNT: 2;            -- outstanding requests per SM
-  SM_CREDITS: 2;          -- L1 return buffer places
+  SM_CREDITS: 1;          -- L1 return buffer places
   L2_CREDITS: 2;          -- L2 return buffer places
-  FILL_DEPTH: 2;
+  FILL_DEPTH: 1;          -- below ID_COUNT, so the walk can stall
   LOOP: 1;                -- slots that reach the tables after a hold
   RESERVE: 1;
   AGE_MAX: 1;
@@ -44,7 +44,6 @@ type
     way: way_t;
     marked: boolean;
     walk: 0..RECORD_COUNT;     -- records not yet walked
-    unsent: 0..RECORD_COUNT;   -- fill returns not yet sent
   end;
 
   waiter_rec: record
@@ -57,7 +56,7 @@ type
   fill_item: record
     id: id_t;
     way: way_t;
-    entry: entry_t;
+    spoiled: boolean;          -- way taken as a victim since the push
   end;
 
   fill_rec: record
@@ -149,9 +148,19 @@ begin
   return s != FREE & s != WAIT_WAY;
 end;
 
+-- A fill return pins its line from the walk push until it is sent, also
+-- after its entry has been freed.
+function held_by_buffer(w: way_t): boolean;
+begin
+  return exists k: sm_t do
+           exists f: 0..FILL_DEPTH-1 do f < fill[k].count & fill[k].item[f].way = w endexists
+         endexists;
+end;
+
 function pinned(w: way_t): boolean;
 begin
-  return exists e: entry_t do has_way(entry[e].state) & entry[e].way = w endexists;
+  return held_by_buffer(w)
+         | exists e: entry_t do has_way(entry[e].state) & entry[e].way = w endexists;
 end;
 
 function any_unpinned(): boolean;
@@ -232,7 +241,6 @@ begin
   endif;
 
   entry[e].walk := entry[e].walk + 1;
-  entry[e].unsent := entry[e].unsent + 1;
 end;
 
 procedure take_way(e: entry_t; w: way_t);
@@ -240,6 +248,13 @@ begin
   entry[e].way := w;
   line[w].valid := false;
   entry[e].state := NEED_L2;
+  for k: sm_t do
+    for f := 0 to FILL_DEPTH-1 do
+      if f < fill[k].count & fill[k].item[f].way = w then
+        fill[k].item[f].spoiled := true;
+      endif;
+    endfor;
+  endfor;
 end;
 
 procedure allocate(k: sm_t; i: id_t; b: block_t; var taken: entry_t);
@@ -253,7 +268,6 @@ begin
       entry[e].block := b;
       entry[e].marked := false;
       entry[e].walk := 0;
-      entry[e].unsent := 0;
       entry[e].state := WAIT_WAY;
       add_waiter(e, k, i);
     endif;
@@ -274,20 +288,14 @@ end;
 
 procedure pop_fill(k: sm_t);
 begin
-  for n := 1 to FILL_DEPTH-1 do
-    fill[k].item[n-1] := fill[k].item[n];
+  for n := 0 to FILL_DEPTH-1 do
+    if n + 1 < FILL_DEPTH then
+      fill[k].item[n] := fill[k].item[n+1];
+    endif;
   endfor;
   undefine fill[k].item[FILL_DEPTH-1];
   fill[k].count := fill[k].count - 1;
   fill[k].waited := 0;
-end;
-
-procedure release(e: entry_t);
-begin
-  if entry[e].state = DRAIN & entry[e].walk = 0 & entry[e].unsent = 0 then
-    undefine entry[e];
-    entry[e].state := FREE;
-  endif;
 end;
 
 -- SLOTS
@@ -381,9 +389,10 @@ begin
 
   elsif path[0].permit & fill[k].count > 0 then
     alias item: fill[k].item[0] do
+      if item.spoiled then
+        error "fill return reads a line chosen as a victim after its push";
+      endif;
       deliver(k, item.id, item.way);
-      entry[item.entry].unsent := entry[item.entry].unsent - 1;
-      release(item.entry);
     endalias;
     pop_fill(k);
     served := true;
@@ -472,11 +481,15 @@ ruleset e: entry_t do
       k := waiter[r].sm;
       fill[k].item[fill[k].count].id := waiter[r].id;
       fill[k].item[fill[k].count].way := entry[e].way;
-      fill[k].item[fill[k].count].entry := e;
+      fill[k].item[fill[k].count].spoiled := false;
       fill[k].count := fill[k].count + 1;
       undefine waiter[r];
       waiter[r].used := false;
       entry[e].walk := entry[e].walk - 1;
+      if entry[e].walk = 0 then
+        undefine entry[e];
+        entry[e].state := FREE;
+      endif;
     end;
   endruleset;
 
@@ -710,3 +723,15 @@ cover "L2 return buffer full"
 
 cover "L1 return buffer full"
   exists k: sm_t do buffered[k] = SM_CREDITS endexists;
+
+cover "walk stalls on a full fill buffer"
+  exists r: record_t do
+    waiter[r].used & entry[waiter[r].entry].state = DRAIN
+    & fill[waiter[r].sm].count = FILL_DEPTH
+  endexists;
+
+cover "fill return waits on the line of a freed entry"
+  exists w: way_t do
+    held_by_buffer(w)
+    & !exists e: entry_t do has_way(entry[e].state) & entry[e].way = w endexists
+  endexists;
