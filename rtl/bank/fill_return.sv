@@ -105,8 +105,8 @@ module fill_return (
     assign push_full[k] = count[k] == 2'd2;
 
     // Every slot of this pair that passes the head counts, closed ones included,
-    // because a bank on hold sees only closed slots and its entries free only
-    // through these fill returns.
+    // because a bank on hold sees only closed slots, and a walk stalled on a full
+    // buffer frees its entry only once these fill returns leave.
     always_comb begin
       waited_next = waited[k];
       if (pop_here || !not_empty[k]) waited_next = 2'd0;
