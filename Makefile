@@ -78,6 +78,10 @@ $(BANK)/global_route/global_route.odb: $(BANK)/global_route/inputs.sha
 	$(call layout_stage,flow/bank/global_route.tcl,$(@D)/global_route.log)
 
 # BANK DETAILED ROUTE AND FILL
+# The bank's global route still overflows in the band under its inner data macros, so the
+# route is forced within this time limit (s) and the stage check holds the result to
+# signoff/pending. Set it empty to stop at the global route instead.
+export ROUTE_DESPITE_OVERFLOW ?= 1500
 route-bank: $(BANK)/final/texture_bank.odb
 
 $(BANK)/final/inputs.sha: $(BANK)/global_route/global_route.odb FORCE

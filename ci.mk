@@ -30,9 +30,6 @@ function-top:
 	$(SIGNOFF) run signoff/texture_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_function
 
 # LAYOUT
-# The bank's global route still overflows in the band under its inner data macros, so CI
-# routes it within a time limit and the stage check holds the result to signoff/pending.
-flow-bank: export ROUTE_DESPITE_OVERFLOW = 1500
 flow-bank: route-bank abstract-bank gds-bank
 
 flow-top: place-top

@@ -34,7 +34,7 @@ set ready [expr {$overflow == 0 && $setup >= -20.0 && $hold >= -10.0}]
 # see the violations and to carry the later stages. Its report keeps the overflow.
 set limit {}
 if {!$ready} {
-    if {![info exists ::env(ROUTE_DESPITE_OVERFLOW)]} {
+    if {![info exists ::env(ROUTE_DESPITE_OVERFLOW)] || $::env(ROUTE_DESPITE_OVERFLOW) eq ""} {
         error "route: the global route is not ready for detailed routing (overflow $overflow)"
     }
     set limit [list -droute_time_limit $::env(ROUTE_DESPITE_OVERFLOW)]
