@@ -10,3 +10,5 @@ top-place-3,texture_cache,09b78d4,place,-379.6,-103176.0,-15.6,,,,66.2,top-place
 top-place-4,texture_cache,09b78d4,place,-1431.0,-1530900.0,-15.7,,,,61.9,top-place-closure.rst,bank's own abstract; hub mux gates in no region; 108498 cells
 top-place-5,texture_cache,b0d2305,place,37.2,0.0,-15.8,,,,60.0,top-place-closure.rst,hub gates in the hub region; thin station bands; L2 fence; placement not timing-driven; 57889 cells
 top-place-6,texture_cache,b0d2305,place,39.0,0.0,-15.8,,,,60.0,top-place-closure.rst,same scripts on the current bank abstract and RTL; 57949 cells
+bank-route-1,texture_bank,fd0cd37,route (forced),-38.7,-102.6,-14.1,21291,22766,3992.8,70.7,bank-route.rst,global route overflows in the band under the inner data macros; route forced to carry the GDS and the abstract
+mutants-2,texture_cache,c7a7870,mutants,,,,,,,,mutants.rst,top 30 of 30 and bank 28 of 30 caught after the replacement run
