@@ -10,11 +10,14 @@ read_sdc constraints/texture_bank.func.sdc
 set block [ord::get_db_block]
 
 # OUTLINE
-# The data macros are 84 um tall and stand in one row against the north edge. 336 rows
-# (90.72 um) leave a band of 6.72 um below them and put their M4 pins on tracks. The two
-# rows at the south edge are left out of the core, so the M5 straps stop short of the pins.
-# The width gives 63% utilization of the core by the synthesized cells and the macros.
-set height 90.72
+# The data macros are 84 um tall and stand in one row against the north edge. 368 rows
+# (99.36 um) leave a band of 15.36 um below them and put their M4 pins on tracks. The macros
+# block M1 to M4, so every wire between the lookup logic and a pin channel runs through the
+# band under an inner macro. About 330 such nets cross each inner macro, and a 6.72 um band
+# overflowed on M2 to M4. The two rows at the south edge are left out of the core, so the
+# M5 straps stop short of the pins. The width gives 63% utilization of the core by the
+# synthesized cells and the macros.
+set height 99.36
 set core_bottom 0.54
 set grid 0.432                  ;# a multiple of the 0.054 um site and the 0.048 um M5 pitch
 
