@@ -185,7 +185,7 @@ module tb_scoreboard
 
   initial begin
     clear_state();
-    rst_at_start = 1'bx;
+    rst_at_start = 1'b0;                    // the bench holds rst_n low from time 0
     cycles_since_reset = 0;
     cycles_in_reset = 0;
     powered_up = 0;
