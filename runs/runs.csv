@@ -12,3 +12,4 @@ top-place-5,texture_cache,b0d2305,place,37.2,0.0,-15.8,,,,60.0,top-place-closure
 top-place-6,texture_cache,b0d2305,place,39.0,0.0,-15.8,,,,60.0,top-place-closure.rst,same scripts on the current bank abstract and RTL; 57949 cells
 bank-route-1,texture_bank,fd0cd37,route (forced),-38.7,-102.6,-14.1,21291,22766,3992.8,70.7,bank-route.rst,global route overflows in the band under the inner data macros; route forced to carry the GDS and the abstract
 mutants-2,texture_cache,c7a7870,mutants,,,,,,,,mutants.rst,top 30 of 30 and bank 28 of 30 caught after the replacement run
+bank-route-2,texture_bank,14b25f7,route,-7.0,-7.0,8.3,1428,0,,71.1,bank-band.rst,99.36 um bank; decoder halves held in their channels; band at 30% density; 0 router violations
