@@ -288,10 +288,19 @@ band below them:
 =================== =================== ========================================
 figure              value               from
 =================== =================== ========================================
-height              90.72 um            84 um macros, 6.72 um band at the spine
-width               157.25 um           (cells + macros) / 0.63 / height
+height              99.36 um            84 um macros, 15.36 um band at the spine
+width               143.42 um           (cells + macros) / 0.63 / height
 macro area          6,031 um2           4 x 1,404 + 4 x 87.8 + 61.7
 =================== =================== ========================================
+
+The data macros block M1 to M4, so every wire between the lookup logic and
+a pin channel passes through the band under an inner macro. With a 6.72 um
+band, about 450 nets crossed each inner macro against about 200 tracks,
+and the route failed. The band was raised to 15.36 um, each decoder half is
+held in its channel during global placement, and the band under the inner
+macros is kept at 30% density; about 330 nets still cross, because
+synthesis shares the palette logic of the two halves (Runs, the bank's
+band under the inner macros).
 
 *Top.* Two bank rows flank a 40 um spine, with 4 um pin strips along the
 north and south edges, which makes the strip 229.8 um wide and, at 4:1,
