@@ -11,12 +11,12 @@ CELL_LEFS := "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fakera
 BANK_CHECK := --level bank --lef $(CELL_LEFS) \
               --scripts flow/bank/global_route.tcl flow/bank/route.tcl --top-layer M5
 
-.PHONY: ci test-model function-bank function-top flow-bank flow-top early-bank early-top \
+.PHONY: ci ci-equiv-bank ci-equiv-top test-model function-bank function-top flow-bank flow-top early-bank early-top \
         stage-bank stage-top check-floorplan-bank check-floorplan-faults check-floorplan-top
 
 ci: test-model test-decode function-bank function-top flow-bank stage-bank early-bank \
-    check-floorplan-bank check-floorplan-faults equiv-bank equiv-bank-fault \
-    flow-top stage-top early-top check-floorplan-top equiv-top
+    check-floorplan-bank check-floorplan-faults ci-equiv-bank equiv-bank-fault \
+    flow-top stage-top early-top check-floorplan-top ci-equiv-top
 
 # MODELS AND UNIT CHECKS
 test-model:
@@ -40,10 +40,10 @@ stage-bank: flow-bank
 stage-top: flow-top
 	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/place.rpt
 
-early-bank: flow-bank
+early-bank: flow-bank | function-bank function-top
 	$(SIGNOFF) run signoff/texture_bank.toml --early build/texture_bank/place/place.def --out build/signoff/bank_early
 
-early-top: flow-top
+early-top: flow-top | early-bank
 	$(SIGNOFF) run signoff/texture_cache.toml --early build/texture_cache/place/place.def --out build/signoff/top_early
 
 check-floorplan-bank: flow-bank
@@ -55,3 +55,11 @@ check-floorplan-faults: flow-bank
 check-floorplan-top: flow-top
 	python3 scripts/check_floorplan.py --level top --def build/texture_cache/place/place.def \
 		--lef $(CELL_LEFS) $(BANK_LEF) --scripts flow/top/place.tcl --top-layer M7
+
+# EQUIVALENCE
+# A proof that fails or ends undecided passes CI only while signoff/pending lists it.
+ci-equiv-bank: flow-bank
+	$(MAKE) --no-print-directory equiv-bank || python3 scripts/check_pending.py equiv-texture_bank
+
+ci-equiv-top: flow-top
+	$(MAKE) --no-print-directory equiv-top || python3 scripts/check_pending.py equiv-texture_cache

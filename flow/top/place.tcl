@@ -17,6 +17,9 @@ set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 # 300 to 900 um wires run at two thirds of that resistance.
 set_wire_rc -signal -layers {M4 M5}
 
+# The top routes signals up to M7; M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # UNIT REGIONS
 # Left alone, the placer pulled the bank stations towards the hub, up to 300 um from the
 # bank pins that a station register must meet within the bank's port budget. Held there,
