@@ -39,6 +39,13 @@ EQUIV_REF_OPTIONS_texture_cache = $(EQUIV_REF_LIBS) --blackbox texture_bank
 EQUIV_CLOCKS_texture_cache := 'clk', 'apb_clk'
 EQUIV_CONSTANTS_texture_cache := scan_en: 0, test_mode: 0
 
+# The bank starts both designs from its reset. The top cannot: with a reset named, its two
+# clocks are not one clock of both designs and the check stops at a guess. Its registers
+# start free and the search gets a longer budget.
+EQUIV_RESET_texture_bank := rst_n: 0
+EQUIV_RESET_CYCLES_texture_bank := 2
+EQUIV_BUDGET_S_texture_cache := 2400
+
 # With two clocks the control rule has to be off, so glitches on clocks and resets and the
 # crossings between clk and apb_clk go unchecked here.
 EQUIV_CONTROL_RULE_texture_cache := off
@@ -65,7 +72,9 @@ build/%/equiv/job.yaml: $(EQUIV_TEMPLATE) FORCE
 		-e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$*)|" \
 		-e "s|@HINTS@|$(EQUIV_HINTS_$*)|" \
 		-e "s|@THREADS@|$(THREADS)|" \
-		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $< > $@.new
+		-e "s|@BUDGET@|$(or $(EQUIV_BUDGET_S_$*),$(EQUIV_BUDGET_S))|" \
+		-e "s|@RESET@|$(if $(EQUIV_RESET_$*),reset: {$(EQUIV_RESET_$*)},# no reset: registers start free)|" \
+		-e "s|@RESET_CYCLES@|$(if $(EQUIV_RESET_$*),reset_cycles: $(EQUIV_RESET_CYCLES_$*),)|" $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # INPUTS
@@ -74,8 +83,11 @@ build/%/equiv/job.yaml: $(EQUIV_TEMPLATE) FORCE
 # fill cells are taken off the netlist copy too.
 EQUIV_SCAN_PORTS := --remove-port scan_out
 EQUIV_PHYSICAL_CELLS := 'TAPCELL_*' 'FILLER*' 'DECAP*'
+# At the top the banks' scan_in pins are wired as the RTL wires them, since the chains' end
+# flops in front of them matter only in shift mode.
+EQUIV_COPY_OPTIONS_texture_cache := --rewire-bank-scan
 netlist_copy = python3 scripts/netlist_copy.py $(1) --top $(2) --out $(3) --drop-port scan_out \
-	--drop-cell $(EQUIV_PHYSICAL_CELLS)
+	--drop-cell $(EQUIV_PHYSICAL_CELLS) $(EQUIV_COPY_OPTIONS_$(2))
 
 build/texture_bank/equiv/inputs.sha: $(EQUIV_NETLIST_texture_bank) build/texture_bank/synth/files.f
 build/texture_cache/equiv/inputs.sha: $(EQUIV_NETLIST_texture_cache) build/texture_cache/synth/files.f
