@@ -82,6 +82,30 @@ def plant_fault(statements, swap, prefix):
     return targets[0], net
 
 
+# The flow puts a flop and a gate held by scan_en in front of every bank's scan_in. The RTL
+# wires bank b's scan_in straight to the top's scan_in[4b+3:4b] (chains 4b to 4b+3), so the
+# copy does too; the pins matter only in shift mode, which the check does not compare.
+def rewire_bank_scan(statements):
+    rewired = 0
+    for index, statement in enumerate(statements):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) != "texture_bank":
+            continue
+        bank = re.fullmatch(r"u_bank(\d)", match.group(2))
+        if not bank:
+            fail(f"bank instance {match.group(2)} is not named u_bankN")
+        first = 4 * int(bank.group(1))
+        bits = ", ".join(f"scan_in[{first + bit}]" for bit in range(3, -1, -1))
+        edited, count = re.subn(r"\.scan_in\(\{[^}]*\}\)", f".scan_in({{{bits}}})", statement)
+        if count != 1:
+            fail(f"{match.group(2)} has no scan_in bus to rewire")
+        statements[index] = edited
+        rewired += 1
+    if rewired != 8:
+        fail(f"{rewired} bank instances rewired, not 8")
+    return rewired
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -91,6 +115,8 @@ def main():
     parser.add_argument("--drop-cell", nargs="*", default=[], help="masters of physical-only cells")
     parser.add_argument("--swap-gate", help="FROM:TO, cell kinds with the same pins (AND2x2:OR2x2)")
     parser.add_argument("--near", default="", help="register name prefix for --swap-gate")
+    parser.add_argument("--rewire-bank-scan", action="store_true",
+                        help="wire each bank's scan_in to the top's scan_in bits as the RTL does")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -105,6 +131,8 @@ def main():
     if args.drop_cell:
         body, dropped = drop_cells(body, args.drop_cell)
         print(f"netlist_copy: {dropped} physical-only cells dropped")
+    if args.rewire_bank_scan:
+        print(f"netlist_copy: scan_in of {rewire_bank_scan(body)} banks wired as in the RTL")
     if args.swap_gate:
         name, net = plant_fault(body, args.swap_gate, args.near)
         print(f"netlist_copy: {name} is now {args.swap_gate.split(':')[1]} (drives {net})")
