@@ -151,10 +151,15 @@ module waiter_list (
   assign walk_step_next = record_q[5:0];
 
   // ASSERTIONS
-  // Checked only once the reset has acted, because gate-level runs start from random states.
+  // Checked only once the reset has been held for 8 cycles, because gate-level runs start from
+  // random states, and a random reset pipeline can let a short reset through first.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
-  always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_cycles <= (rst_n === 1'b0) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 8) reset_seen <= 1'b1;
+  end
   a_record_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     record_valid |-> (record_q[20] && !free_map[walk_index]))
     else $error("walk read a free waiter record");

@@ -160,10 +160,15 @@ module apb_regs (
   assign apb_control = control_q;
 
   // ASSERTIONS
-  // Checked only once the reset has acted, because gate-level runs start from random states.
+  // Checked only once the reset has been held for 2 cycles, because gate-level runs start from
+  // random states, and a random reset pipeline can let a short reset through first.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
-  always @(posedge apb_clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+  always @(posedge apb_clk) begin
+    reset_cycles <= (rst_n === 1'b0) ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 2) reset_seen <= 1'b1;
+  end
 
   // Sampled mid-cycle: pready rises at the edge that ends the setup phase, before
   // the master raises penable for the access phase.
