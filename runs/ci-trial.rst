@@ -1,0 +1,22 @@
+CI in a clean clone
+===================
+
+``bash .ci/run`` was run in a fresh clone with an empty HOME and an empty
+build folder, as CI runs it, three times while the flow changed.
+
+* Commit 9619e50: 26 minutes. The bank's pending row for mutants had gone
+  stale (the bank caught 28 of 30) and failed the bench run; the top's
+  synthesis stopped because its reports folder did not exist in a clean
+  build.
+* Commit 810b65d: 21 minutes to the failures. The top's early sign-off
+  crashed on a missing file while another sign-off run used the machine,
+  and passed when run again alone; the floorplan check found no routing
+  layers in the top's scripts; the top's equivalence check failed on the
+  banks' scan_in pins, which the chains' end flops feed only in shift mode.
+  Each was fixed: early runs now follow the bench runs, the top's placement
+  sets its routing layers, and the check wires the banks' scan_in as the
+  RTL does (then EQUIVALENT in 54 s).
+
+The last commit was not run through the whole CI again; its changes after
+810b65d are the equivalence settings, the pending list, the order of the
+early runs and the assertions' reset wait.

@@ -12,24 +12,33 @@ bank.
 
 ![placed top level](doc/images/texture_cache_placed.png)
 
-The picture is the top level after placement, with a stand-in abstract of
-the bank of the planned size (the bank's own abstract was not yet built).
+The picture is the top level after placement (cell density), with the
+eight bank placements around the spine and the crossbar hub in the middle.
 
-**Status: not signed off.** The design is at its first placement of both
-levels. signoff/pending lists every open item with its figure.
+**Status: not signed off.** The bank is routed with no router violation;
+the top is placed but has no clock tree or route yet. signoff/pending
+lists every open item with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lines per cycle, texture walk | at least 3.2 | 3.561 | bench `workload`, commit f41293c |
-| largest hit latency | at most 14 cycles | 11 | bench `workload` and `latency`, commit f41293c |
-| core clock | 690 ps at SS, 0.63 V, 100 C, 5% OCV | bank placed +30.8 ps (ideal clocks); top placed -868 ps | runs/ table |
-| bank utilization | 63% | 65.9% placed | bank placement, commit 11330c9 |
-| channels between partitions | at most 12 um | 11.88 um | top floorplan |
-| SLVT share | at most 35% of cells | about 14% (bank, placed) | bank placement |
-| static IR drop | 1% bank, 2% top | not yet run | |
-| bench coverage | 90% lines and branches | pass | sign-off `coverage`, texture_cache |
+| lines per cycle, texture walk | at least 3.2 | 3.542 | bench `workload`, commit c7a7870 |
+| largest hit latency | at most 14 cycles | 11 | bench `workload` and `latency`, commit c7a7870 |
+| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV | routed and extracted: setup -2.9 ps (one endpoint), hold met | sign-off of the bank, commit 14b25f7 |
+| core clock, top | as above | placed: setup +22.5 ps (ideal clocks), hold -15.8 ps before the tree | CI flow, commit 810b65d |
+| bank routing | no violation | 0 router violations; 1,428 tracks of derated global-route overflow | runs/bank-band.rst |
+| port registers against the mean clock arrival | within 30 ps | bank: 15.2 ps slow, 12.5 ps fast | bank clock check, commit 14b25f7 |
+| bank utilization | 63% | 63% at the floorplan, 71.1% routed | bank flow |
+| channels between partitions | at most 12 um | 11.66 um | top floorplan |
+| outline | 4:1 strip | 988.2 x 247.05 um; bank 143.42 x 99.36 um | top floorplan |
+| SLVT share | at most 35% of cells | 23.6% bank (routed), 17.1% top (placed) | netlists of those runs |
+| static IR drop | 1% bank, 2% top | not measured: the bank's power run had failed, the top has no route | |
+| bench coverage and mutants | 90% lines and branches; 85% of mutants | pass; mutants caught: top 30 of 30, bank 28 of 30 | sign-off, commit c7a7870 |
+| equivalence to the RTL | proved | bank (routed) and top (placed) proved | eqcheck, CI |
+
+The figures rest on the SRAMs' typical-only timing views, with the 10%
+derate that sign-off adds, so they are estimates for the SRAM paths.
 
 ## Layout of the repository
 
