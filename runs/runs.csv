@@ -15,3 +15,4 @@ mutants-2,texture_cache,c7a7870,mutants,,,,,,,,mutants.rst,top 30 of 30 and bank
 bank-route-2,texture_bank,14b25f7,route,-7.0,-7.0,8.3,1428,0,,71.1,bank-band.rst,99.36 um bank; decoder halves held in their channels; band at 30% density; 0 router violations
 top-place-7,texture_cache,810b65d,place,22.5,0.0,-15.8,,,11673.7,51.8,,on the 143.42 x 99.36 um bank abstract; die 988.2 x 247.05 um; 60170 cells; CI flow in a clean clone
 bank-signoff-2,texture_bank,14b25f7,signoff,-2.9,,,,0,,,bank-band.rst,whole run: routing lvs drc electrical parasitics rtl equiv pass; setup -2.9 ps at one endpoint; gatesim failed one random start at a hub assertion before the reset had acted
+bank-gatesim-3,texture_bank,cf3c3df,gatesim,,,,,,,,,24 of 24 gate-level runs pass on the synthesized and routed bank after the assertions wait for a reset held 8 cycles

@@ -36,6 +36,7 @@ lists every open item with its figure.
 | static IR drop | 1% bank, 2% top | not measured: the bank's power run had failed, the top has no route | |
 | bench coverage and mutants | 90% lines and branches; 85% of mutants | pass; mutants caught: top 30 of 30, bank 28 of 30 | sign-off, commit c7a7870 |
 | equivalence to the RTL | proved | bank (routed) and top (placed) proved | eqcheck, CI |
+| gate-level simulation | every run from random starts | bank: 24 of 24 pass | sign-off gatesim, commit cf3c3df |
 
 The figures rest on the SRAMs' typical-only timing views, with the 10%
 derate that sign-off adds, so they are estimates for the SRAM paths.
