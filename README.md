@@ -35,7 +35,7 @@ lists every open item with its figure.
 | SLVT share | at most 35% of cells | 23.6% bank (routed), 17.1% top (placed) | netlists of those runs |
 | static IR drop | 1% bank, 2% top | not measured: the bank's power run had failed, the top has no route | |
 | bench coverage and mutants | 90% lines and branches; 85% of mutants | pass; mutants caught: top 30 of 30, bank 28 of 30 | sign-off, commit c7a7870 |
-| equivalence to the RTL | proved | bank (routed) and top (placed) proved | eqcheck, CI |
+| equivalence to the RTL | proved | bank (routed) and top (placed) proved | equivalence check in CI |
 | gate-level simulation | every run from random starts | bank: 24 of 24 pass | sign-off gatesim, commit cf3c3df |
 
 The figures rest on the SRAMs' typical-only timing views, with the 10%
