@@ -35,9 +35,8 @@ Figures at global route (``make global-route-bank``, variants in a scratch
 folder at 4 threads). v6 was adopted. Its detailed route
 (``make route-bank``, commit 14b25f7, 8 threads, 527 s in the router)
 ends with 0 violations, 0 unrouted nets and no antenna fault; setup
--7.0 ps at one palette register, hold +8.3 ps, 29,125 cells at 71.1%::
-
-  [INFO DRT-9903] check_drc: 0 violations.
+-7.0 ps at one palette register, hold +8.3 ps, 29,125 cells at 71.1%.
+The router's own DRC check after the route reported no violation.
 
 The overflow counts tracks over the derated (75%) capacity; no gcell edge
 has more wires than physical tracks, yet the route's entry condition still
