@@ -16,12 +16,13 @@ EQUIV_SRAM_LIBS = $(foreach ram,fakeram_256x128 fakeram7_64x28 fakeram7_64x21,$(
 EQUIV_REF_LIBS = $(addprefix --lib ,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(EQUIV_SRAM_LIBS))
 
 # LAST NETLIST OF EACH LEVEL
-# The latest stage that has written one, unless given on the command line.
-EQUIV_NETLIST_texture_bank ?= $(firstword $(wildcard build/texture_bank/final/texture_bank.v) build/texture_bank/place/place.v)
-EQUIV_NETLIST_texture_cache ?= $(firstword $(wildcard build/texture_cache/final/texture_cache.v) build/texture_cache/place/place.v)
+# The bank's after its timing ECO and the top's after detailed routing, unless given on the
+# command line.
+EQUIV_NETLIST_texture_bank ?= build/texture_bank/eco/texture_bank.v
+EQUIV_NETLIST_texture_cache ?= build/texture_cache/final/texture_cache.v
 
 build/texture_bank/place/place.v: build/texture_bank/place/place.odb ;
-build/texture_bank/final/texture_bank.v: build/texture_bank/final/texture_bank.odb ;
+build/texture_bank/eco/texture_bank.v: build/texture_bank/eco/texture_bank.odb ;
 
 build/texture_cache/place/place.v: build/texture_cache/place/place.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call layout_stage,flow/write_netlist.tcl,$(@D)/write_netlist.log)

@@ -28,6 +28,7 @@ export CTS_ARGS = -max_skew 20
 SIMULATOR = poppy sim
 simulate = $(SIMULATOR) -f $(1) --top $(2) --seed $(3)
 VERILATE = poppy verilate
+include tools/scan_sim.mk
 
 # EQUIVALENCE
 # $(call prove,JOBFILE)
