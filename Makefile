@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-bank floorplan-bank pdn-bank place-bank cts-bank global-route-bank route-bank \
+.PHONY: all synth-bank floorplan-bank pdn-bank place-bank cts-bank global-route-bank route-bank eco-bank \
         check-bank-clocks gds-bank abstract-bank image-bank image-bank-routed \
         synth-top floorplan-top place-top test model clean FORCE
 
@@ -90,35 +90,49 @@ $(BANK)/final/inputs.sha: $(BANK)/global_route/global_route.odb FORCE
 $(BANK)/final/texture_bank.odb: $(BANK)/final/inputs.sha
 	$(call layout_stage,flow/bank/route.tcl,$(@D)/route.log)
 
+# BANK TIMING ECO
+# The last setup and hold misses are repaired on the routed bank, which every later result
+# takes as the bank's layout.
+eco-bank: $(BANK)/eco/texture_bank.odb
+
+$(BANK)/eco/inputs.sha: $(BANK)/final/texture_bank.odb FORCE
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/eco.tcl flow/bank/clock_report.tcl $(wildcard tools/hooks/bank_eco_repair.tcl),$(ROUTER))
+
+$(BANK)/eco/texture_bank.odb: $(BANK)/eco/inputs.sha
+	$(call layout_stage,flow/bank/eco.tcl,$(@D)/eco.log)
+
+$(BANK)/eco/texture_bank.def: $(BANK)/eco/texture_bank.odb
+	@test -s $@
+
 # BANK PORT REGISTERS AGAINST THE MEAN CLOCK ARRIVAL
-check-bank-clocks: $(BANK)/final/texture_bank.odb
+check-bank-clocks: $(BANK)/eco/texture_bank.odb
 	CHECK_DB=$< $(call layout_stage,flow/bank/check_clocks.tcl,$(BANK)/reports/check_clocks.log)
 
 # BANK GDS
 # The SRAMs have no layout in the kit and stay empty cells, which sign-off takes as black boxes.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-gds-bank: $(BANK)/final/texture_bank.gds
+gds-bank: $(BANK)/eco/texture_bank.gds
 
-$(BANK)/final/texture_bank.gds: $(BANK)/final/texture_bank.odb flow/stream_gds.py
-	python3 flow/stream_gds.py --def $(BANK)/final/texture_bank.def --top texture_bank \
+$(BANK)/eco/texture_bank.gds: $(BANK)/eco/texture_bank.odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(BANK)/eco/texture_bank.def --top texture_bank \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 			$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 			$(foreach ram,fakeram_256x128 fakeram7_64x28 fakeram7_64x21,$(PLATFORM_DIR)/lef/$(ram).lef),--lef $(lef)) \
 		$(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--black-box 'fakeram.*' --out $@ > $(BANK)/final/gds.log 2>&1 || { tail -20 $(BANK)/final/gds.log; exit 1; }
+		--black-box 'fakeram.*' --out $@ > $(BANK)/eco/gds.log 2>&1 || { tail -20 $(BANK)/eco/gds.log; exit 1; }
 
 # BANK ABSTRACT AND TIMING VIEWS
 # Each corner's view is written in a session of its own.
 ABSTRACT := $(BANK)/abstract
 abstract-bank: $(ABSTRACT)/texture_bank.lef $(ABSTRACT)/texture_bank_fast.lib $(ABSTRACT)/texture_bank_typical.lib
 
-$(ABSTRACT)/inputs.sha: $(BANK)/final/texture_bank.odb FORCE
+$(ABSTRACT)/inputs.sha: $(BANK)/eco/texture_bank.odb FORCE
 	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/abstract.tcl flow/bank/check_abstract.py,$(ROUTER))
 
 $(ABSTRACT)/texture_bank.lef $(ABSTRACT)/texture_bank_slow.lib &: $(ABSTRACT)/inputs.sha
 	VIEW_CORNER=slow $(call layout_stage,flow/bank/abstract.tcl,$(ABSTRACT)/slow.log)
-	python3 flow/bank/check_abstract.py $(ABSTRACT)/texture_bank.lef --netlist $(BANK)/final/texture_bank.v \
+	python3 flow/bank/check_abstract.py $(ABSTRACT)/texture_bank.lef --netlist $(BANK)/eco/texture_bank.v \
 		> $(ABSTRACT)/check.log 2>&1 || { tail -20 $(ABSTRACT)/check.log; exit 1; }
 
 $(ABSTRACT)/texture_bank_%.lib: $(ABSTRACT)/inputs.sha
@@ -137,8 +151,8 @@ doc/images/texture_bank_placed.png: $(BANK)/image/inputs.sha
 
 image-bank-routed: doc/images/texture_bank_routed.png
 
-$(BANK)/image/routed.sha: $(BANK)/final/texture_bank.odb FORCE
-	@$(call stamp,$(BANK)/final/texture_bank.def flow/bank/image_routed.tcl,openroad)
+$(BANK)/image/routed.sha: $(BANK)/eco/texture_bank.odb FORCE
+	@$(call stamp,$(BANK)/eco/texture_bank.def flow/bank/image_routed.tcl,openroad)
 
 doc/images/texture_bank_routed.png: $(BANK)/image/routed.sha
 	@mkdir -p $(@D)
@@ -147,6 +161,7 @@ doc/images/texture_bank_routed.png: $(BANK)/image/routed.sha
 
 # TOP LEVEL
 include flow/top/top.mk
+include flow/flat/flat.mk
 
 # TESTS AND MODELS
 test: ci

@@ -3,8 +3,8 @@ design = "designs/texture_bank.json"
 
 [files]
 synth = "build/texture_bank/synth/synth.v"
-def = "build/texture_bank/final/texture_bank.def"
-gds = "build/texture_bank/final/texture_bank.gds"
+def = "build/texture_bank/eco/texture_bank.def"
+gds = "build/texture_bank/eco/texture_bank.gds"
 
 [[mode]]
 name = "func"

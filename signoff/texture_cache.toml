@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/texture_cache/synth/texture_cache.v"
+synth = "build/texture_cache/synth/synth.v"
 def = "build/texture_cache/final/texture_cache.def"
 gds = "build/texture_cache/final/texture_cache.gds"
 
@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x21.v"]
 [[macro]]
 name = "texture_bank"
 lef = "build/texture_bank/abstract/texture_bank.lef"
-gds = "build/texture_bank/final/texture_bank.gds"
+gds = "build/texture_bank/eco/texture_bank.gds"
 lib = { slow = "build/texture_bank/abstract/texture_bank_slow.lib", fast = "build/texture_bank/abstract/texture_bank_fast.lib", typical = "build/texture_bank/abstract/texture_bank_typical.lib" }
 
 [[inserted]]

@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 set folder build/texture_bank/abstract
 
 # DESIGN
-read_db build/texture_bank/final/texture_bank.odb
+read_db build/texture_bank/eco/texture_bank.odb
 read_corner_libs [list $corner]
 
 # The views are timed from a copy of the functional constraints without the input drivers,

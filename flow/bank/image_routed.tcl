@@ -1,6 +1,6 @@
 source flow/platform.tcl
 read_platform_lefs
-read_def build/texture_bank/final/texture_bank.def
+read_def build/texture_bank/eco/texture_bank.def
 
 # Signal and clock wires over the cells. Fill and the supply grid are left out, since they
 # would cover the routing.
