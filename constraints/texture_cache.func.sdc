@@ -46,8 +46,16 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
 
 # SM ports and the test ports
-set core_inputs [get_ports {sm* l2_* test_mode scan_*} -filter "direction == input"]
-set core_outputs [get_ports {sm* l2_* scan_*} -filter "direction == output"]
+# Scan chain 36 runs through the APB registers and takes the APB clock's budgets.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [concat [get_ports {sm* l2_* test_mode scan_en} -filter "direction == input"] \
+    [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {sm* l2_*} -filter "direction == output"] [get_ports $core_scan_out]]
 set_input_delay {*}$core -max 275 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 275 $core_outputs
@@ -58,8 +66,8 @@ set_input_delay {*}$core -max 380 [get_ports l2_* -filter "direction == input"]
 set_output_delay {*}$core -max 380 [get_ports l2_* -filter "direction == output"]
 
 # APB ports
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports apb_* -filter "direction == output"]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[36]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[36]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs

@@ -7,7 +7,7 @@ TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/
 export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
 export BANK_LIB ?= build/texture_bank/abstract/texture_bank_slow.lib
 
-.PHONY: image-top paths-top
+.PHONY: image-top paths-top cts-top global-route-top route-top gds-top pin-order
 
 # TOP SYNTHESIS
 # texture_bank stays a black box, timed by its Liberty view.
@@ -47,6 +47,51 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/top/place.tcl,$(@D)/place.log)
 
+# TOP CLOCK TREE
+TOP_CLOCK := flow/platform.tcl flow/bank/clock_report.tcl flow/top/views.tcl flow/top/clock_trunk.tcl
+cts-top: $(TOP)/cts/cts.odb
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/place.odb FORCE
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) $(BANK_LIB:_slow.lib=_fast.lib) $(TOP_CLOCK) flow/top/cts.tcl,$(ROUTER) $(CTS_ARGS))
+
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
+	$(call layout_stage,flow/top/cts.tcl,$(@D)/cts.log)
+
+# TOP GLOBAL ROUTE
+global-route-top: $(TOP)/global_route/global_route.odb
+
+$(TOP)/global_route/inputs.sha: $(TOP)/cts/cts.odb FORCE
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) $(BANK_LIB:_slow.lib=_fast.lib) $(TOP_CLOCK) flow/top/global_route.tcl,$(ROUTER))
+
+$(TOP)/global_route/global_route.odb: $(TOP)/global_route/inputs.sha
+	$(call layout_stage,flow/top/global_route.tcl,$(@D)/global_route.log)
+
+# TOP DETAILED ROUTE AND FILL
+route-top: $(TOP)/final/texture_cache.odb
+
+$(TOP)/final/inputs.sha: $(TOP)/global_route/global_route.odb FORCE
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) $(BANK_LIB:_slow.lib=_fast.lib) $(TOP_CLOCK) flow/top/route.tcl,$(ROUTER) $(ROUTE_DESPITE_OVERFLOW))
+
+$(TOP)/final/texture_cache.odb: $(TOP)/final/inputs.sha
+	$(call layout_stage,flow/top/route.tcl,$(@D)/route.log)
+
+$(TOP)/final/texture_cache.def $(TOP)/final/texture_cache.v: $(TOP)/final/texture_cache.odb
+	@test -s $@
+
+# TOP GDS
+# Each bank placement takes the routed bank's own GDS.
+gds-top: $(TOP)/final/texture_cache.gds
+
+$(TOP)/final/texture_cache.gds: $(TOP)/final/texture_cache.odb $(BANK)/eco/texture_bank.gds flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(TOP)/final/texture_cache.def --top texture_cache \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(abspath $(BANK_LEF)),--lef $(lef)) \
+		$(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--gds $(BANK)/eco/texture_bank.gds \
+		--black-box 'fakeram.*' --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -20 $(TOP)/final/gds.log; exit 1; }
+
 # WORST PATHS OF THE PLACEMENT
 # Wire along each segment, and where the start and end registers lie against their regions.
 paths-top: $(TOP)/place/place.odb
@@ -64,3 +109,10 @@ doc/images/texture_cache_placed.png: $(TOP)/image/inputs.sha
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/top/image.tcl > $(TOP)/image/image.log 2>&1 \
 		|| { tail -20 $(TOP)/image/image.log; exit 1; }
 	@test -s $@ || { echo "image-top: no picture written" >&2; exit 1; }
+
+# PIN ORDER
+# The floorplan's pin tables, as the document that the SM and L2 owners agree.
+pin-order: doc/pin_order.rst
+
+doc/pin_order.rst: $(TOP)/floorplan/floorplan.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --reports $(TOP)/reports --out $@

@@ -1,0 +1,109 @@
+source flow/platform.tcl
+source flow/bank/clock_report.tcl
+source flow/top/views.tcl
+source flow/top/clock_trunk.tcl
+
+# DESIGN
+read_db build/texture_cache/place/place.odb
+read_corner_libs {slow fast}
+read_bank_libs {slow fast}
+set sdc constraints/texture_cache.func.sdc
+read_sdc $sdc
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M4 M5}
+set_wire_rc -clock -layer M5
+set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# The unit regions served global placement only. Held any longer, they keep clock and
+# repair buffers out of the hub and the stations, and the tree builder's buffers for the
+# hub's 6,000 registers were stacked on the hub's edges, up to 120 um from their sinks.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# CLOCK TRUNK AND BANK BRANCH
+# The banks' registers lie about 340 ps behind their clk pins at the slow corner. A trunk
+# runs from the clk pin on the east edge along the spine to the hub, where it feeds the
+# register tree and a branch of plain buffers to the banks. The branch is symmetric: a
+# split at the hub to the middle of each half, and a tap at each bank column that drives
+# the north and the south bank. Both sides share the trunk, so that the early and late
+# derates only part them behind the hub.
+set banks [bank_columns]
+set spine_y [spine_middle]
+set hub_x [expr {([lindex $banks 1 0] + [lindex $banks 2 0]) / 2}]
+set trunk [repeat_clock [clock_root clk clock_root] $hub_x $spine_y clock_trunk]
+set hub [clock_buffer $trunk $hub_x $spine_y clock_hub]
+set branch [clock_buffer $hub $hub_x $spine_y bank_branch]
+foreach half {west east} first {0 2} {
+    set middle_x [expr {([lindex $banks $first 0] + [lindex $banks $first+1 0]) / 2}]
+    set net [clock_buffer $branch $hub_x $spine_y bank_$half]
+    set net [repeat_clock $net $middle_x $spine_y bank_$half]
+    set middle [clock_buffer $net $middle_x $spine_y bank_${half}_middle]
+    foreach column [lrange $banks $first $first+1] index [list $first [expr {$first + 1}]] {
+        lassign $column x pins
+        tap_pins [clock_buffer $middle $x $spine_y bank_tap$index] $pins
+    }
+}
+
+# REGISTER TREE
+# The registers and clock gates move to a root at the hub. Each gate's own tree is built
+# first, so that the register tree balances the time behind the gates.
+set registers [clock_buffer $hub $hub_x $spine_y register_root]
+move_loads clk $registers
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+detailed_placement
+clock_tree_synthesis -clk_nets $gated -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_ARGS)
+clock_tree_synthesis -clk_nets [list [$registers getName] apb_clk] \
+    -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_ARGS)
+
+# BALANCE
+# The branch or the register root is delayed until the banks' registers and the top's
+# registers meet at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_bank_branch slow
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the constraints are read again with the tree marked as
+# built. Hold is repaired with a margin for flat timing, which reads hold inside a bank
+# a few picoseconds worse than the bank's views do.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_stage_report cts_tree
+report_clock_arrivals cts_tree
+report_bank_balance cts_tree
+
+# The scan enable is held low for setup repair, because at the functional period its
+# 900 um wires to the banks fail, which the shift mode's 10 ns period allows. Shift paths
+# get their hold repair once it is freed, and only then may a repair cost setup.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKPOINT
+estimate_parasitics -placement
+file mkdir build/texture_cache/cts
+write_db build/texture_cache/cts/cts.odb
+write_def build/texture_cache/cts/cts.def
+write_stage_report cts
+report_clock_arrivals cts
+report_bank_balance cts
