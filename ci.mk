@@ -4,6 +4,12 @@
 
 include tests/decode/decode.mk
 
+# The scan shift runs on the routed netlists of both levels.
+SCAN_TOP_NETLIST := build/texture_cache/final/texture_cache.v
+include tests/scan/scan.mk
+include tests/reset/reset.mk
+include tests/targets/targets.mk
+
 SIGNOFF := signoff
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fakeram*.lef" \
@@ -16,7 +22,8 @@ BANK_CHECK := --level bank --lef $(CELL_LEFS) \
 
 ci: test-model test-decode function-bank function-top flow-bank stage-bank early-bank \
     check-floorplan-bank check-floorplan-faults ci-equiv-bank equiv-bank-fault \
-    flow-top stage-top early-top check-floorplan-top ci-equiv-top
+    flow-top stage-top early-top check-floorplan-top ci-equiv-top \
+    reset-x reset-x-fault reset-x-bank reset-x-bank-fault scan-shift
 
 # MODELS AND UNIT CHECKS
 test-model:
@@ -30,12 +37,12 @@ function-top:
 	$(SIGNOFF) run signoff/texture_cache.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_function
 
 # LAYOUT
-flow-bank: route-bank abstract-bank gds-bank
+flow-bank: route-bank eco-bank abstract-bank gds-bank
 
 flow-top: place-top
 
 stage-bank: flow-bank
-	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/route.rpt
+	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/eco.rpt
 
 stage-top: flow-top
 	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/place.rpt
