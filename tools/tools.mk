@@ -1,7 +1,7 @@
 # Command lines of synthesis, layout, simulation and equivalence. The Makefile
 # reaches these tools only through the variables and macros below.
 
-THREADS ?= 4
+THREADS ?= 8
 
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,FILELIST,OUTDIR)
