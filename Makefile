@@ -9,7 +9,7 @@ BANK := build/texture_bank
 BANK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC := constraints/texture_bank.func.sdc
 
-all: flow-bank image-bank image-bank-routed flow-top image-top
+all: flow-bank image-bank image-bank-routed flow-top image-top image-top-routed pin-order
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its command line changes, not their
@@ -162,6 +162,24 @@ doc/images/texture_bank_routed.png: $(BANK)/image/routed.sha
 # TOP LEVEL
 include flow/top/top.mk
 include flow/flat/flat.mk
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the ECO included, then the sign-off command on each
+# level and the project's own checks of what the command does not measure. Outside CI.
+.PHONY: signoff signoff-bank signoff-top
+signoff: signoff-bank signoff-top flat-timing check-targets-bank check-targets-top check-targets-faults \
+         scan-shift reset-x reset-x-fault reset-x-bank reset-x-bank-fault equiv-bank equiv-top
+
+signoff-bank: flow-bank
+	$(SIGNOFF) run signoff/texture_bank.toml --record
+
+signoff-top: flow-top | signoff-bank
+	$(SIGNOFF) run signoff/texture_cache.toml --record
+
+$(FLAT_TOP_SIGNOFF)/layout/final.v $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef: | signoff-top
+$(FLAT_BANK_SIGNOFF)/layout/final.v $(FLAT_BANK_SIGNOFF)/parasitics/SS.spef $(FLAT_BANK_SIGNOFF)/parasitics/FF.spef: | signoff-bank
+check-targets-bank check-targets-faults: | signoff-bank
+check-targets-top: | signoff-top
 
 # TESTS AND MODELS
 test: ci

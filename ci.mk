@@ -39,13 +39,13 @@ function-top:
 # LAYOUT
 flow-bank: route-bank eco-bank abstract-bank gds-bank
 
-flow-top: place-top
+flow-top: route-top gds-top
 
 stage-bank: flow-bank
 	python3 scripts/check_stage.py --level texture_bank --report build/texture_bank/reports/eco.rpt
 
 stage-top: flow-top
-	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/place.rpt
+	python3 scripts/check_stage.py --level texture_cache --report build/texture_cache/reports/route.rpt
 
 early-bank: flow-bank | function-bank function-top
 	$(SIGNOFF) run signoff/texture_bank.toml --early build/texture_bank/place/place.def --out build/signoff/bank_early

@@ -1,6 +1,7 @@
 # CLOCK BRANCH TO THE BANKS
 # The branch is built from plain buffers at given places, which detailed placement then
-# legalizes. Repeaters stand at most 100 um apart along the spine.
+# legalizes. Repeaters stand at most 100 um apart along the spine. A buffer's output net
+# takes its name with _out, since a netlist reader refuses a cell and a net of one name.
 set clock_buffer_master BUFx16f_ASAP7_75t_L
 set clock_repeat_step 100.0
 set clock_pad_master BUFx4_ASAP7_75t_L
@@ -9,7 +10,7 @@ proc new_clock_buffer {input name x y} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_buffer_master]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -166,7 +167,7 @@ proc balance_bank_branch {corner} {
     while {$count < 60} {
         set before $gained
         insert_buffer -buffer_cell $::clock_pad_master -load_pins [get_pins $root/A] \
-            -location $location -buffer_name ${root}_pad -net_name ${root}_pad
+            -location $location -buffer_name ${root}_pad -net_name ${root}_pad_out
         incr count
         estimate_parasitics -placement
         set gained [expr {[pin_arrival [get_pins $root/A] $corner] - $start}]

@@ -24,10 +24,12 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file build/texture_cache/reports/global_route.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# The scan enable is held low for setup repair and freed for hold, as in the clock tree stage.
+# No design repair here: on the routed estimates it took 29,000 nets that cross the banks on
+# M6 and M7 as needing sharper edges, and put in 93,000 buffers for 33 slew and 16 load
+# misses. The scan enable is held low for setup repair and freed for hold, as in the clock
+# tree stage.
 estimate_parasitics -global_routing
 write_stage_report global_route_before_repair
-repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 unset_case_analysis [get_ports scan_en]

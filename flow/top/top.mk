@@ -7,7 +7,7 @@ TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/
 export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
 export BANK_LIB ?= build/texture_bank/abstract/texture_bank_slow.lib
 
-.PHONY: image-top paths-top cts-top global-route-top route-top gds-top pin-order
+.PHONY: image-top image-top-routed paths-top cts-top global-route-top route-top gds-top pin-order
 
 # TOP SYNTHESIS
 # texture_bank stays a black box, timed by its Liberty view.
@@ -116,3 +116,15 @@ pin-order: doc/pin_order.rst
 
 doc/pin_order.rst: $(TOP)/floorplan/floorplan.odb scripts/pin_order.py
 	python3 scripts/pin_order.py --reports $(TOP)/reports --out $@
+
+# ROUTED TOP PICTURE
+image-top-routed: doc/images/texture_cache_routed.png
+
+$(TOP)/image/routed.sha: $(TOP)/final/texture_cache.odb FORCE
+	@$(call stamp,$(TOP)/final/texture_cache.def $(BANK_LEF) flow/top/image_routed.tcl,openroad)
+
+doc/images/texture_cache_routed.png: $(TOP)/image/routed.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top/image_routed.tcl > $(TOP)/image/routed.log 2>&1 \
+		|| { tail -20 $(TOP)/image/routed.log; exit 1; }
+	@test -s $@ || { echo "image-top-routed: no picture written" >&2; exit 1; }
