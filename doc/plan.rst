@@ -233,6 +233,27 @@ runs on a trunk to the hub and then along the spine; the top's tree is
 balanced against the banks' insertion delay at their ``clk`` pins, and the
 registers on every port path must lie within 30 ps of the mean arrival.
 
+The bank's tree is built by the tree builder from its south-edge pin, with
+BUFx12 buffers and a BUFx16f root; its registers lie 355 ps behind the pin
+at the slow corner (25 ps of spread) and 214 ps at the fast corner. The
+top's ``clk`` tree is built in three parts:
+
+- a trunk of BUFx16f repeaters, at most 100 um apart, from the pin along
+  the middle of the spine to the hub
+- a branch of plain buffers from the hub to the eight ``clk`` pins,
+  symmetric about the hub, with a tap at each bank column that drives its
+  north and south bank
+- the register tree from a root at the hub, built by the tree builder
+  after each clock gate's own tree
+
+The branch and the register root share the trunk. The side that arrives
+early is delayed at the hub by buffer pads until the banks' registers,
+reckoned as the middle of the clock tree paths of the bank's slow view,
+and the top's registers meet at the slow corner (Runs, the top's clock
+tree). The farthest bank column is 910 um from the pin, so its registers
+cannot be reached in less than about 670 ps at the slow corner, and the
+top's latency is about 890 ps after routing.
+
 In the ``func`` mode both clocks run at speed. In ``shift`` both run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, every clock gate is open,
 and each chain holds the registers of one clock domain.
@@ -332,6 +353,24 @@ SM and L2 owners.
 
 These figures are from the floorplan built on the bank abstract of the
 same commit; the outline is frozen at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 32eb2f5, its last change, with coverage of
+98.8% of lines and 98.2% of branches at the top and 100% of both in the
+bank. The outline is fixed with it and never grows:
+
+=========== =========== =========== ============ ===================================
+level       width (um)  height (um) area (um2)   from
+=========== =========== =========== ============ ===================================
+top die     988.2       247.05      244,134.8    two bank rows, 40 um spine, 4 um
+                                                 pin strips, 4:1
+bank        143.424     99.36       14,250.6     cells and macros at 63% of the area
+=========== =========== =========== ============ ===================================
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it in the runs.
 
 Power grid
 ----------
