@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-bank floorplan-bank pdn-bank place-bank cts-bank global-route-bank route-bank eco-bank \
-        check-bank-clocks gds-bank abstract-bank image-bank image-bank-routed \
+        check-bank-clocks check-bank-clocks-fault gds-bank abstract-bank image-bank image-bank-routed \
         synth-top floorplan-top place-top test model clean FORCE
 
 BANK := build/texture_bank
@@ -106,7 +106,13 @@ $(BANK)/eco/texture_bank.def: $(BANK)/eco/texture_bank.odb
 
 # BANK PORT REGISTERS AGAINST THE MEAN CLOCK ARRIVAL
 check-bank-clocks: $(BANK)/eco/texture_bank.odb
-	CHECK_DB=$< $(call layout_stage,flow/bank/check_clocks.tcl,$(BANK)/reports/check_clocks.log)
+	CHECK_DB=$< CLOCK_LIMIT=30 $(call layout_stage,flow/bank/check_clocks.tcl,$(BANK)/reports/check_clocks.log)
+
+# The fault run asks for 5 ps and must fail.
+check-bank-clocks-fault: $(BANK)/eco/texture_bank.odb
+	@if CHECK_DB=$< CLOCK_LIMIT=5 $(ROUTER) flow/bank/check_clocks.tcl > $(BANK)/reports/check_clocks_fault.log 2>&1; then \
+		echo "check-bank-clocks-fault: a 5 ps limit was not failed" >&2; exit 1; fi; \
+	grep 'port registers beyond' $(BANK)/reports/check_clocks_fault.log
 
 # BANK GDS
 # The SRAMs have no layout in the kit and stay empty cells, which sign-off takes as black boxes.

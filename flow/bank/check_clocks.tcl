@@ -1,7 +1,7 @@
 source flow/platform.tcl
 source flow/bank/clock_report.tcl
 
-# The registers on port paths must lie within 30 ps of the mean clock arrival at every
+# The registers on port paths must lie within the limit (30 ps) of the mean clock arrival at every
 # corner, so that the top can balance its tree against one figure for the bank.
 set database $::env(CHECK_DB)
 read_db $database
@@ -23,4 +23,4 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
-report_clock_arrivals [file rootname [file tail $database]]_check 30
+report_clock_arrivals [file rootname [file tail $database]]_check $::env(CLOCK_LIMIT)

@@ -7,7 +7,7 @@ TOP_FLOORPLAN := flow/platform.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/
 export BANK_LEF ?= build/texture_bank/abstract/texture_bank.lef
 export BANK_LIB ?= build/texture_bank/abstract/texture_bank_slow.lib
 
-.PHONY: image-top image-top-routed paths-top cts-top global-route-top route-top gds-top pin-order
+.PHONY: check-top-clocks check-top-clocks-fault image-top image-top-routed paths-top cts-top global-route-top route-top gds-top pin-order
 
 # TOP SYNTHESIS
 # texture_bank stays a black box, timed by its Liberty view.
@@ -128,3 +128,13 @@ doc/images/texture_cache_routed.png: $(TOP)/image/routed.sha
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top/image_routed.tcl > $(TOP)/image/routed.log 2>&1 \
 		|| { tail -20 $(TOP)/image/routed.log; exit 1; }
 	@test -s $@ || { echo "image-top-routed: no picture written" >&2; exit 1; }
+
+# TOP PORT REGISTERS AGAINST THE MEAN CLOCK ARRIVAL
+# The limit is 30 ps; the fault run asks for 10 ps and must fail.
+check-top-clocks: $(TOP)/final/texture_cache.odb
+	CHECK_DB=$< CLOCK_LIMIT=30 $(call layout_stage,flow/top/check_clocks.tcl,$(TOP)/reports/check_clocks.log)
+
+check-top-clocks-fault: $(TOP)/final/texture_cache.odb
+	@if CHECK_DB=$< CLOCK_LIMIT=10 $(ROUTER) flow/top/check_clocks.tcl > $(TOP)/reports/check_clocks_fault.log 2>&1; then \
+		echo "check-top-clocks-fault: a 10 ps limit was not failed" >&2; exit 1; fi; \
+	grep 'port registers beyond' $(TOP)/reports/check_clocks_fault.log
