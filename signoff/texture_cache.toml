@@ -34,7 +34,17 @@ gds = "build/texture_bank/eco/texture_bank.gds"
 lib = { slow = "build/texture_bank/abstract/texture_bank_slow.lib", fast = "build/texture_bank/abstract/texture_bank_fast.lib", typical = "build/texture_bank/abstract/texture_bank_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "scan flops are swapped after the floorplan and stitched after global placement; each bank's chain inputs then come from an entry flop gated by scan_en instead of the scan_in port, so scan_in is held low in the functional mode as the RTL's straight wiring would need"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]",
+         "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
+         "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+         "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+         "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores paddr[1:0]; CONTROL takes bit 0 alone and a write to ERROR clears it whatever its data; an access starts at the first cycle with psel, and penable is only checked by an assertion"
