@@ -444,7 +444,21 @@ bench, its coverage (90% of lines and branches) and its mutants at both
 levels. The Python reference model gives the decoded texels and one bank's
 contents; the cycle model of the slots gives the throughput figures; the
 Murphi models check the miss protocol (Protocol check). Own checks cover
-what sign-off does not measure: the decoder unit check, the floorplan and
-scan check with its planted faults, the port-register clock check of the
-bank, the bank abstract's pins in both orientations, and the stage figures
-against the pending list.
+what sign-off does not measure, each seen to fail on a planted fault:
+
+- the decoder unit check and the model unit tests
+- the floorplan and scan check of each placed level
+- the port registers against the mean clock arrival at both levels
+  (``check-bank-clocks``, ``check-top-clocks``, 30 ps)
+- the targets of the routed layouts (``check-targets-bank``,
+  ``check-targets-top``): partition utilization, SLVT share, channel
+  widths, pin sides and SM spans, the banks' orientations and the split of
+  the IR drop
+- a scan shift through every chain of both levels on the routed netlists,
+  with the banks' netlist in their eight places at the top
+- a four-state reset run of the top's RTL and the bank's netlist, in which
+  no control output may be unknown after reset
+- flat timing of both netlists with each level's extracted parasitics, in
+  both modes at both corners, against the top's constraints
+- the bank abstract's pins in both orientations, and the stage figures
+  against the pending list

@@ -20,3 +20,13 @@ build folder, as CI runs it, three times while the flow changed.
 The last commit was not run through the whole CI again; its changes after
 810b65d are the equivalence settings, the pending list, the order of the
 early runs and the assertions' reset wait.
+
+* Commit 044988d: ``bash .ci/run`` in a fresh clone with an empty HOME
+  passed in 38 minutes (8 threads, two jobs). It now carries both levels
+  through detailed routing, the bank's ECO and both GDS files, the scan
+  shift through all 37 chains of the routed top and all four of the
+  bank, the four-state reset runs with their faults, and the equivalence
+  of the ECO bank and the routed top. Its routed top gave the same figures
+  as the recorded run (setup -121.0 ps, hold +5.9 ps, 108,475 cells, 0
+  router violations), since the flow repeats exactly at one thread count.
+

@@ -16,3 +16,10 @@ bank-route-2,texture_bank,14b25f7,route,-7.0,-7.0,8.3,1428,0,,71.1,bank-band.rst
 top-place-7,texture_cache,810b65d,place,22.5,0.0,-15.8,,,11673.7,51.8,,on the 143.42 x 99.36 um bank abstract; die 988.2 x 247.05 um; 60170 cells; CI flow in a clean clone
 bank-signoff-2,texture_bank,14b25f7,signoff,-2.9,,,,0,,,bank-band.rst,whole run: routing lvs drc electrical parasitics rtl equiv pass; setup -2.9 ps at one endpoint; gatesim failed one random start at a hub assertion before the reset had acted
 bank-gatesim-3,texture_bank,cf3c3df,gatesim,,,,,,,,,24 of 24 gate-level runs pass on the synthesized and routed bank after the assertions wait for a reset held 8 cycles
+bank-eco-1,texture_bank,f80dd6f,eco,5.5,0.0,11.1,1477,0,4055.4,71.2,bank-eco.rst,routed-timing repair on the routed bank; 159 hold buffers and 13 resized cells; sign-off --only slack: setup +9.6 ps and hold +10.1 ps
+bank-signoff-3,texture_bank,27c7a9a,signoff,9.6,0.0,10.1,,0,3987.7,,bank-eco.rst,whole run on the ECO layout with --record: SIGNOFF PASS with 27 checks
+top-cts-1,texture_cache,8ec4758,cts,-2027.6,-3653393.8,-136.2,,,12176.9,60.2,top-clock.rst,tree builder from the port with the unit regions still in the database: latency 502 to 1218 ps and 716 ps of skew; scan enable free for setup repair
+top-cts-2,texture_cache,8ec4758,cts,-74.8,-8970.1,8.0,,,,,top-clock.rst,trunk to the hub; plain-buffer branch to the banks; register tree from the hub; banks and registers within 9.1 ps (slow) and 5.2 ps (fast); 81699 cells
+top-groute-1,texture_cache,8ec4758,global_route (stopped),-251.4,-176147.4,-68.1,20375,,,,top-route.rst,design repair on the routed estimates put in 93347 buffers for 33 slew and 16 load misses; stopped
+top-route-1,texture_cache,27c7a9a,route (forced),-121.0,-19441.2,5.9,20375,0,17690.1,54.2,top-route.rst,0 router violations after 7 minutes; input port paths miss setup; 108475 cells; repeated exactly in the CI clone at 044988d
+ci-trial-4,all,044988d,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 38 minutes; both levels through detailed routing
