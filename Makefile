@@ -171,7 +171,9 @@ include flow/flat/flat.mk
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the ECO included, then the sign-off command on each
-# level and the project's own checks of what the command does not measure. Outside CI.
+# level and the project's own checks of what the command does not measure. Outside CI, and
+# without -j: flat timing reads the sign-off runs' netlists and parasitics, and its sessions
+# run at their own thread count, which no stage of the flow may inherit.
 .PHONY: signoff signoff-bank signoff-top
 signoff: signoff-bank signoff-top flat-timing check-targets-bank check-targets-top check-targets-faults \
          scan-shift reset-x reset-x-fault reset-x-bank reset-x-bank-fault equiv-bank equiv-top
@@ -182,8 +184,6 @@ signoff-bank: flow-bank
 signoff-top: flow-top | signoff-bank
 	$(SIGNOFF) run signoff/texture_cache.toml --record
 
-$(FLAT_TOP_SIGNOFF)/layout/final.v $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef: | signoff-top
-$(FLAT_BANK_SIGNOFF)/layout/final.v $(FLAT_BANK_SIGNOFF)/parasitics/SS.spef $(FLAT_BANK_SIGNOFF)/parasitics/FF.spef: | signoff-bank
 check-targets-bank check-targets-faults: | signoff-bank
 check-targets-top: | signoff-top
 

@@ -48,3 +48,31 @@ names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pw
          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the interface ignores paddr[1:0]; CONTROL takes bit 0 alone and a write to ERROR clears it whatever its data; an access starts at the first cycle with psel, and penable is only checked by an assertion"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_q", "u_core_regs.ack_q", "u_core_regs.busy_q"]
+reason = "request and acknowledge of the APB handshake and the core's busy status, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+reason = "the core reset asserts at the port and leaves reset through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.u_sync.meta"]
+reason = "the APB reset asserts at the port and leaves reset through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.control_q", "u_apb_regs.index_q", "u_apb_regs.write_q"]
+reason = "the APB side holds the access still while its request is up; the core side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata_q"]
+to = ["u_apb_regs.prdata_q"]
+reason = "the core side holds the read data still while its acknowledge is up; the APB side takes it on the synchronized acknowledge"
