@@ -23,3 +23,7 @@ top-cts-2,texture_cache,8ec4758,cts,-74.8,-8970.1,8.0,,,,,top-clock.rst,trunk to
 top-groute-1,texture_cache,8ec4758,global_route (stopped),-251.4,-176147.4,-68.1,20375,,,,top-route.rst,design repair on the routed estimates put in 93347 buffers for 33 slew and 16 load misses; stopped
 top-route-1,texture_cache,27c7a9a,route (forced),-121.0,-19441.2,5.9,20375,0,17690.1,54.2,top-route.rst,0 router violations after 7 minutes; input port paths miss setup; 108475 cells; repeated exactly in the CI clone at 044988d
 ci-trial-4,all,044988d,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 38 minutes; both levels through detailed routing
+top-signoff-checks-1,texture_cache,bb3c0ed,signoff (part),,,,,,,,top-route.rst,equiv and rtl pass once scan_in is held low in the functional mode; gatesim 24 of 24; structure passes with the ignored APB inputs listed
+top-crossings-1,texture_cache,a4fc011,signoff (part),,,,,,,,top-route.rst,crossings pass 7 of 7 with the handshake's synchronizers and qualified data and both resets listed
+flat-1,all,a4fc011,flat timing,-154.9,-35891.7,-13.5,,,,,top-route.rst,both routed netlists with their sign-off extractions; func SS setup at 834 endpoints (input ports; bank-to-top -63.7 ps); FF hold at 83; planted faults 12 of 12 caught
+top-signoff-1,texture_cache,044988d,signoff (part),,,5.8,,,,,top-route.rst,remaining checks in one --only run: grid pass; timing read at FF (setup +387.7 ps) and in shift at SS; 21 slew misses at bank scan_in pins; stopped by the memory limit at the IR stage after 95 minutes; DRC not run (495 windows)
