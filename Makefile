@@ -169,6 +169,13 @@ doc/images/texture_bank_routed.png: $(BANK)/image/routed.sha
 include flow/top/top.mk
 include flow/flat/flat.mk
 
+# TRIALS
+# A set of clock tree options for the bank, tried on its placed database without repair; it
+# writes nothing (runs/clock-latency-trial.rst).
+.PHONY: cts-trial-bank
+cts-trial-bank: $(BANK)/place/place.odb
+	TRIAL_ARGS='$(TRIAL_ARGS)' $(ROUTER) flow/bank/cts_trial.tcl
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the ECO included, then the sign-off command on each
 # level and the project's own checks of what the command does not measure. Outside CI, and

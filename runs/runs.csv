@@ -27,3 +27,8 @@ top-signoff-checks-1,texture_cache,bb3c0ed,signoff (part),,,,,,,,top-route.rst,e
 top-crossings-1,texture_cache,a4fc011,signoff (part),,,,,,,,top-route.rst,crossings pass 7 of 7 with the handshake's synchronizers and qualified data and both resets listed
 flat-1,all,a4fc011,flat timing,-154.9,-35891.7,-13.5,,,,,top-route.rst,both routed netlists with their sign-off extractions; func SS setup at 834 endpoints (input ports; bank-to-top -63.7 ps); FF hold at 83; planted faults 12 of 12 caught
 top-signoff-1,texture_cache,044988d,signoff (part),,,5.8,,,,,top-route.rst,remaining checks in one --only run: grid pass; timing read at FF (setup +387.7 ps) and in shift at SS; 21 slew misses at bank scan_in pins; stopped by the memory limit at the IR stage after 95 minutes; DRC not run (495 windows)
+top-signoff-2,texture_cache,649ae4a,signoff,-134.9,-27490.0,5.6,,0,17214.2,,top-signoff.rst,whole run with --record in 4 h 13 min: 24 checks pass; ir 4.94% (VDD) and 5.17% (VSS) against 2%; electrical (scan wires and 20 APB ports without buffers) and setup at SS open; power drc and record failed only on stale pending rows; DRC on 495 windows with stock rules alone
+cts-trial-bank-1,texture_bank,649ae4a,cts trial,,,,,,,,clock-latency-trial.rst,six clock tree option sets on the bank's placement: SLVT BUFx16f gives 205.1 ps at the slow corner in 9 levels against 355.1 ps in 13
+clock-trial-1,all,649ae4a + clock-latency.patch,route (trial),-581.6,-511768.0,-20.5,17025,1531,17463.1,54.1,clock-latency-trial.rst,SLVT trees at both levels and scan repeaters: top registers at 683.0 ps (slow) against 891.3; global-route repair built rebuffer chains (127076 cells); bank ECO -2.0 ps
+clock-trial-2,texture_cache,649ae4a + both trial patches,route (trial),-132.9,-77871.1,-14.8,17025,0,12360.5,52.0,clock-latency-trial.rst,as clock-trial-1 without repair at the global route: 75974 cells and a clean route; registers at 667.0 ps within 33.2 ps
+clock-trial-3,texture_cache,649ae4a + both trial patches,eco (trial),-131.9,-81598.0,2.4,,0,,,clock-latency-trial.rst,one routed-timing repair on clock-trial-2: hold mended; setup held back by design repair of nets over the banks (94544 cells)

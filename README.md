@@ -18,10 +18,13 @@ columns 1 and 2 and the east region at the right.
 
 **Status: not signed off.** The bank passes its sign-off
 (`SIGNOFF PASS texture_bank`). The top reaches GDS, routed with no router
-violation, but misses setup by 121 ps on input port paths, fails slew on
-its scan wires to the banks, and its sign-off has run only in parts (no
-DRC); signoff/pending lists every open item with its figure. The RTL is
-frozen as of commit 32eb2f5.
+violation, and its sign-off has run in full (runs/top-signoff.rst): 24
+checks pass, LVS among them, DRC and power find nothing wrong, and three
+checks stay open. Setup misses by
+135 ps on input port paths, the static IR drop is 5.2% against the top
+grid's 2%, and slew and load fail on the scan wires to the banks.
+signoff/pending lists every open item with its figure. The RTL is frozen
+as of commit 32eb2f5.
 
 ## RTL freeze and outline
 
@@ -44,16 +47,16 @@ test.
 | lines per cycle, texture walk | at least 3.2 | 3.542 | bench `workload` in the sign-off runs of both levels, commit 27c7a9a |
 | largest hit latency | at most 14 cycles | 11 | bench `workload` and `latency`, same runs |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/texture_bank.toml --record`, commit 27c7a9a |
-| sign-off, top | SIGNOFF PASS | not signed off; see below | commits 27c7a9a to a4fc011 |
+| sign-off, top | SIGNOFF PASS | not signed off: 24 checks pass; ir, electrical and setup open (see below) | `signoff run signoff/texture_cache.toml -j 13 --record`, commit 649ae4a |
 | core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +9.6 ps (SS), hold +10.1 ps (FF), extracted, after the ECO | bank sign-off, commit 27c7a9a |
-| core clock, top | as above | setup -121.0 ps, hold +5.9 ps in the flow's extraction | `make route-top`, commit 27c7a9a; CI clone at 044988d |
+| core clock, top | as above | setup -134.9 ps at 799 endpoints, hold +5.6 ps at sign-off; -121.0 ps and +5.9 ps in the flow's extraction | top sign-off, commit 649ae4a; `make route-top`, commit 27c7a9a |
 | flat timing, both levels | closes against the block constraints | setup -154.9 ps at 834 endpoints (func, SS); hold -13.5 ps at 83 endpoints (FF, both modes) | `make flat-timing` on the sign-off extractions, commit a4fc011 |
 | routing | no violation | 0 router violations at both levels; derated global-route overflow 1,477 (bank) and 20,375 (top) tracks | route and ECO stages |
 | port registers against the mean clock arrival | within 30 ps | bank 15.2 ps (SS), 12.5 ps (FF); top 26.8 ps (SS), 22.6 ps (FF) | `make check-bank-clocks check-top-clocks`, commit 3d1ca7d |
 | partition utilization | 63% | 63% of the synthesized cells and macros; 70.3% routed (listed miss) | `make check-targets-bank` |
 | channels between partitions | at most 12 um | 11.66 um | `make check-targets-top` |
-| SLVT share | at most 35% of cells | bank 26.5% (routed) | `make check-targets-bank` |
-| static IR drop | 1% bank, 2% top | bank 0.68% | bank sign-off |
+| SLVT share | at most 35% of cells | bank 26.5%, top 19.8% (routed) | `make check-targets-bank check-targets-top` |
+| static IR drop | 1% bank, 2% top | bank 0.68%; top 5.17% (VSS) and 4.94% (VDD), listed miss | sign-off of each level; `check_targets.py` on both reports |
 | bench coverage and mutants | 90% lines and branches; 85% of mutants | top 98.8% and 98.2%, bank 100%; mutants pass at both levels | sign-off runs, commit 27c7a9a |
 | equivalence to the RTL | proved | ECO bank and routed top proved, by the equivalence check and by sign-off | `make equiv-bank equiv-top`; sign-off `equiv`, `rtl` |
 | scan shift | every chain | 4 bank chains and 37 top chains pass on the routed netlists, with planted faults caught | `make scan-shift` |
@@ -62,37 +65,30 @@ test.
 
 ### Top sign-off
 
-The top's sign-off was run on the routed layout in parts, each with its
-own output folder, because a whole run did not fit the session: its DRC
-cuts the 988 x 247 um die into 495 windows, of which 17 ran in 20 minutes
-on four cores (about ten hours for all). The DRC of the top is therefore
-not run. The 17 windows that ran showed about 1,200 to 1,350 markers each,
-in the classes that the bank also has, which its sign-off takes as a stock
-block's, and in five that the bank has not (M5.W.5, M6.W.5, V5.M6.AUX.2,
-V6.M7.AUX.2, V7.M8.AUX.2) on the top's grid and upper routing; whether
-those are stock classes was not judged.
+`signoff run signoff/texture_cache.toml -j 13 --record` ran in full on the
+routed top of commit 649ae4a in 4 h 13 min (runs/top-signoff.rst has an
+excerpt of its summary, and runs/signoff.csv its figures).
 
-| check | result | run |
-|---|---|---|
-| lock, design | pass | `--only lock,design`, commit a4fc011 |
-| bench, coverage, mutants | pass (16, 3 and 2 items) | whole run on the first routed layout, commit 27c7a9a |
-| placement | pass | same run |
-| structure | pass with the APB inputs that the interface ignores listed | `--only equiv,rtl,structure` |
-| equiv, rtl | pass with scan_in held low in the functional mode | `--only equiv,rtl`, commit bb3c0ed |
-| crossings | pass, 7 of 7 | `--only crossings`, commit a4fc011 |
-| gatesim | pass, 24 of 24 | `--only gatesim`, commit bb3c0ed |
-| grid | pass, 7 of 7 | `--only` run of the remaining checks on the routed layout of commit 044988d |
-| slack | not read at SS: setup at FF +387.7 ps, hold +5.8 ps; shift mode at SS setup +121.1 ps, hold +21.7 ps; TT setup +292.3 ps | same run, from its timing reports |
-| electrical | fails: 21 bank scan_in pins with slews up to 4.3 ns, 17 capacitance misses in the shift mode | same run, from its timing reports |
-| ir, power, and the checks after them | not read | same run, stopped by the machine's memory limit at the IR stage after 95 minutes |
-| drc | not run | see above |
+| check | result |
+|---|---|
+| lock, size, structure, design, bench, equiv, coverage, rtl, crossings, gatesim, mutants, placement, grid, macros, lvs, parasitics, corners, exceptions, clocks, constrained, sdc, routing, levels, goals | pass |
+| drc | nothing counted against the design: 495 of the die's 2,475 windows, every counted marker in a rule that stock blocks break (295,012 markers in 15 rules) |
+| power | nothing failed: 531.6 mW, each bank with the 56.09 mW of its own run |
+| slack | open: setup -134.9 ps at the slow corner in the functional mode, 799 endpoints, on input port paths; hold +5.6 ps |
+| ir | open: 4.94% on VDD and 5.17% on VSS against 2%, worst at banks 3 and 4 |
+| electrical | open: the banks' scan_in pins at up to 4.58 ns of slew, 16 scan entry gates over their load, and 20 APB inputs with no port buffer |
 
-The same run read the setup of the functional mode at the slow corner last,
-and did not reach it; the flow's extraction (-121.0 ps) and flat timing
-(-154.9 ps) stand in for it. signoff/pending lists each of these items.
+The run's verdict was SIGNOFF FAIL, because three rows of the pending
+list (power, DRC, the record) named items that earlier partial runs had not
+read and that this run passed; they are removed, and with the list as it
+stands the same results give SIGNOFF OPEN. The figures rest on the SRAMs'
+typical-only timing views, with the 10% derate that sign-off adds.
 
-The figures rest on the SRAMs' typical-only timing views, with the 10%
-derate that sign-off adds, so they are estimates for the SRAM paths.
+runs/clock-latency-trial.rst records trials towards the next pass:
+shorter clock trees at both levels (the top's registers 208 ps earlier),
+repeaters on the scan wires, and a top without repair at the global route,
+which routed clean with 76,000 cells instead of 108,000. None of it is in
+the flow yet.
 
 ## Layout of the repository
 
@@ -107,7 +103,7 @@ derate that sign-off adds, so they are estimates for the SRAM paths.
 | scripts/ | own checks: floorplan and scan targets, targets of the routed layouts, stage figures against the pending list, flat timing summary, pin order |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
-| runs/ | the table of runs, the sign-off figures and the records of the runs that decided something |
+| runs/ | the table of runs, the sign-off figures, the records of the runs that decided something, and the patches of trials (runs/trials/) |
 | tests/ | decoder unit check, model unit tests, scan shift, reset and target checks, planted faults |
 
 ## Building and testing
