@@ -32,8 +32,8 @@ SLVT BUFx12, clusters of 64 in 80 um         11     264.1     171.7     214
 SLVT BUFx16f, clusters of 24 in 40 um        9      205.1     137.3     272
 ============================================ ====== ========= ========= =======
 
-The flow's tree runs 13 levels, seven of them buffers that drive a single
-buffer over a few microns. SLVT BUFx16f takes four levels out and 150 ps
+The flow's tree runs 13 levels. On one register's clock path in the routed
+bank, six of them are buffers that drive a single buffer over 1 to 3 fF. SLVT BUFx16f takes four levels out and 150 ps
 off at the slow corner; its spread is 20 ps. Ignoring the macros'
 insertion delay lowers the mean but spreads the registers over 126 ps.
 
@@ -52,8 +52,8 @@ clock tree stage on, in a separate build folder.
 ======================== ============ ============ ============ ============
 figure                   bank, flow   bank, trial  top, flow    top, trial
 ======================== ============ ============ ============ ============
-registers' mean, slow    355.2        205.1        891.3        683.0
-registers' mean, fast    213.8        137.3        580.7        500.3
+registers' mean, slow    355.2        204.0        891.3        683.0
+registers' mean, fast    213.8        136.9        580.7        500.3
 bank clk pins, slow                                562.3        525.7
 setup after the tree     +4.9         +27.3        -74.8        -123.3
 setup at global route    -5.5         -27.2        -112.8       -662.9
@@ -65,9 +65,9 @@ overflow (tracks)        1,428        1,201        20,375       17,025
 router violations        0            0            0            1,531
 ======================== ============ ============ ============ ============
 
-Slack in ps from the flow's extraction; the bank's columns are its route
-and ECO stages, the top's its placed-clock (registers' mean) and route
-reports. The top's registers come 208 ps earlier at the slow corner and
+Slack in ps from each stage's report (the flow's extraction once
+routed); the registers' mean arrival and the bank pins are from the routed
+stages' clock reports (the bank's after its ECO). The top's registers come 208 ps earlier at the slow corner and
 their spread falls from 135 to 64 ps, as planned. The banks' views now
 carry 196 ps inside, and their pins 526 ps.
 
@@ -80,9 +80,10 @@ registers lay 14.0 ps before the banks' (slow corner); on the global
 route's estimates they lay 34.0 ps after them, and 38.8 ps before them
 once routed. At the global route, setup repair resized 25,793 cells and
 strung rebuffer chains (27,199 rebuffer cells in the routed netlist
-against 3,418), and hold repair stopped at its buffer limit after 17,406
-buffers with 3,599 ends still short, most of them banks' outputs into the
-stations. Detailed routing then left 1,531 violations.
+against 3,418). Hold repair then found 3,599 ends short and stopped at
+its buffer limit after 17,406 buffers, still 46 ps short, the worst ends
+at the bank stations' return registers. Detailed routing then left 1,531
+violations.
 The bank's ECO ended 2.0 ps short in the flow's extraction, against
 +5.5 ps on the flow's tree.
 
@@ -110,12 +111,11 @@ port registers off       +25.3        -14.3
 
 With no repair at the global route the top has 32,500 fewer cells than
 the project's layout (108,475) and routes clean. Its worst setup paths are
-no longer input ports: they are wires from the hub to the bank stations,
-driven by BUFx2 and BUFx3 repeaters with slews of 120 to 150 ps, where
-the placement's repair, on M4 and M5 estimates, sized them for shorter
-wires. The L2 ready input misses by 48.3 ps at the slow corner with five
-hold buffers on it, and SM inputs miss hold by up to 14.0 ps at the fast
-corner.
+no longer input ports: they are wires from the hub to a bank station and
+to the registers block, through repeaters of the placement's repair,
+BUFx2 and BUFx3 on 20 to 34 fF with slews of 120 to 150 ps. The L2 ready
+input misses by 48.3 ps at the slow corner with six hold buffers on it,
+and SM inputs miss hold by up to 14.0 ps at the fast corner.
 
 One round of routed-timing repair on that layout
 (``tools/trials/top_eco_trial.tcl``, 8 threads) mended hold (-14.8 to
