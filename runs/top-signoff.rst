@@ -3,8 +3,8 @@ Top: whole sign-off run
 
 ``signoff run signoff/texture_cache.toml -j 13 --record`` ran in full on
 the routed top of commit 649ae4a (the layout of runs/top-route.rst, with
-the bank's ECO layout in its eight places), alone on the machine apart
-from trial runs at low priority. It took 4 h 13 min of wall time; its
+the bank's ECO layout in its eight places), beside trial runs of up to
+eight threads, most of them at low priority. It took 4 h 13 min of wall time; its
 largest process held 37.7 GB. Its figures are in runs/signoff.csv.
 
 Excerpt of its summary (notes shortened):
