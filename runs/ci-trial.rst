@@ -30,3 +30,8 @@ early runs and the assertions' reset wait.
   as the recorded run (setup -121.0 ps, hold +5.9 ps, 108,475 cells, 0
   router violations), since the flow repeats exactly at one thread count.
 
+
+* Commit 04d5729, with the pending list after the top's whole sign-off
+  run: passed in 37 minutes in a fresh clone with an empty HOME, with the
+  same routed top (setup -121.0 ps, hold +5.9 ps, 108,475 cells). The
+  commits after it change only records.

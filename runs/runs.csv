@@ -32,3 +32,4 @@ cts-trial-bank-1,texture_bank,649ae4a,cts trial,,,,,,,,clock-latency-trial.rst,s
 clock-trial-1,all,649ae4a + clock-latency.patch,route (trial),-581.6,-511768.0,-20.5,17025,1531,17463.1,54.1,clock-latency-trial.rst,SLVT trees at both levels and scan repeaters: top registers at 683.0 ps (slow) against 891.3; global-route repair built rebuffer chains (127076 cells); bank ECO -2.0 ps
 clock-trial-2,texture_cache,649ae4a + both trial patches,route (trial),-132.9,-77871.1,-14.8,17025,0,12360.5,52.0,clock-latency-trial.rst,as clock-trial-1 without repair at the global route: 75974 cells and a clean route; registers at 667.0 ps within 33.2 ps
 clock-trial-3,texture_cache,649ae4a + both trial patches,eco (trial),-131.9,-81598.0,2.4,,0,,,clock-latency-trial.rst,one routed-timing repair on clock-trial-2: hold mended; setup held back by design repair of nets over the banks (94544 cells)
+ci-trial-5,all,04d5729,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 37 minutes; routed top repeated exactly
