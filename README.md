@@ -17,16 +17,25 @@ above M5 left out: the eight bank placements (north row R0, south row MX) around
 spine, the crossbar hub between bank columns 1 and 2 with the SM stations above and below
 it, and the east region at the right.
 
-**Status: not signed off.** The bank is signed off: its whole sign-off run gives
-SIGNOFF PASS on the layout that the flow builds now. The top reaches GDS routed with no
-router violation; sign-off's electrical and clock checks and setup pass on it, hold misses
-by 0.6 ps at one bank input pin, and the static IR drop stays open (22.1 mV on VDD and 20.0 mV
-on VSS at the banks on run 11, against sign-off's 14 mV). Flat timing, global-route overflow
-at both levels and the bank's utilization are listed misses, and the top's whole sign-off
-run has not been made on this layout. signoff/pending lists every open item with its
-figure and cause, and runs/top-closure.rst records the closure runs. The pin order is
-issued to the SM, L2 and clock owners for agreement and is not yet accepted. Release 1.0
-has not been made.
+**Release 1.0, not signed off at the top.** This commit is release 1.0. Its release run is
+one `make signoff` from a clean checkout of it, with `signoff run --release` at the bank,
+recorded in runs/ once it ends. The bank is signed off: its whole sign-off run gives
+SIGNOFF PASS on the layout that the flow builds. The top goes out from its best routed
+database (run 11), routed with no router violation; sign-off's electrical and clock checks
+and setup pass on it. Open at the top, each with its best figure and cause in
+signoff/pending:
+
+- hold misses by 0.6 ps at one bank input pin (u_bank7/req_addr[24]): the routed ECO's hold
+  rounds end for too little gain short of their margin;
+- static IR drop 22.1 mV on VDD and 20.0 mV on VSS at the banks, against sign-off's 14 mV:
+  each bank's current converges on the one narrow M6 strap across its middle;
+- flat timing misses at the top's own paths (setup -9.8 ps, hold -11.4 ps), not traced;
+- global-route overflow at both levels (1,014 and 3,333 derated tracks), routes forced past
+  the check, and the bank's utilization (69.8% against 63%, hold buffers for inputs with 0 ps
+  minimum delay).
+
+runs/top-closure.rst records the closure runs. The pin order is issued to the SM, L2 and
+clock owners for agreement and is not yet accepted.
 
 ## Targets and results
 
