@@ -10,8 +10,10 @@ registers. These notes give what the chip needs to place, connect, time and
 test the block. The Interface document specifies the behaviour at the ports,
 and the Pin order document gives every pin's place.
 
-The block is not signed off. The figures below name the run that made them,
-and the section on checks lists what was and was not run.
+Release 1.0 (commit 467f324) goes out from top run 11, the layout that the
+flow of commit fa25a8e builds, with the bank of commit a78b36e in its eight
+places. The bank is signed off and the top is not. The open items are listed
+under Checks. Every figure below names the run that made it.
 
 Hand-off views
 --------------
@@ -90,13 +92,56 @@ block: 20 ``VDD`` straps with their left edges at x = 19.94 + 50n um and 20
 each net on every 50 um column, over its own strap. The chip must connect
 every strap.
 
-The top's sign-off at commit 649ae4a computed 531.6 mW for the block at the
-typical corner (0.70 V), each bank at 56.09 mW, with the bench's workload
-activity. That is about 760 mA on each rail, or 38 mA per strap if the
-straps share it evenly. It is an estimate, because the SRAM power comes from
-typical-only views. The static drop inside the block reached 5.17% (VSS)
-and 4.94% (VDD) of 0.70 V in that run, against the 2% given to the top
-grid. The chip's own drop adds to these.
+The power and IR run of top run 11 (``signoff run --only power,ir``,
+top_ir6c) computed 509.1 mW for the block at the typical corner (0.70 V)
+with the bench's workload activity, each bank counted at the 55.98 mW of the
+bank's own sign-off run. That is 727 mA on each rail. The figure is an
+estimate, because the SRAM power comes from typical-only views, and it
+leaves out glitch power, since the activity comes from a simulation without
+cell delays.
+
+We took the current of each strap from the same run's segment currents
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) as the sum over the M8
+to M9 vias under the strap. The 20 straps of each rail carry 727.2 mA
+together, which is the rail's whole current at 0.70 V.
+
+====== ========== ========== ===================== ============== ============== ===========
+rail   total      mean per   largest (mA)          straps over    straps over    east strap
+       (mA)       strap (mA)                       the banks (mA) the hub (mA)   (mA)
+====== ========== ========== ===================== ============== ============== ===========
+VDD    727.2      36.4       62.0 (x = 869.94 um)  42.5 to 62.0   4.7 to 15.3    20.8
+VSS    727.2      36.4       60.0 (x = 227.94 um)  48.7 to 60.0   4.8 to 13.1    15.5
+====== ========== ========== ===================== ============== ============== ===========
+
+Twelve straps of each rail lie over the bank columns, seven over the hub
+between bank columns 1 and 2, and one over the east region. The chip's
+supply must deliver up to 62 mA into a strap over a bank column. Sign-off
+feeds every strap along its whole length. With one bump of each net every
+50 um along a strap, M9 itself adds drop that the figures below leave out
+(Plan, Power grid).
+
+The specification limits the static drop to 3% of the 0.63 V supply
+(18.9 mV), shared as 6.3 mV inside a bank and 12.6 mV in the top grid.
+Sign-off reads the drop at the typical corner (0.70 V), where its limit for
+the top is 2% (14 mV). The top's run sees each bank through its abstract and
+ends at the bank's M5 supply pins, so the bank's own drop adds to it.
+
+======================== ============= ============= ======= ==========================
+static drop (mV)         VDD           VSS           share   run
+======================== ============= ============= ======= ==========================
+inside a bank            4.68          4.78          6.3     bank's whole sign-off run,
+                                                             commit a78b36e
+top grid, at the banks   22.1 (bank 7) 20.0 (bank 6) 12.6    top run 11, top_ir6c
+top's own cells          11.1          16.4          12.6    top run 11, top_ir6c
+bank and top grid        26.8          24.8          18.9    sum of the first two rows
+======================== ============= ============= ======= ==========================
+
+The top's own cells are the worst nodes of instances outside the banks in
+that run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, which we read
+ourselves. Sign-off does not report them. On VSS the worst lies at a clock
+leaf buffer in the spine beside bank 7 (853.6, 105.8 um). Every figure of
+this section rests on the SRAMs' typical-only power and is an estimate. The
+chip's own drop adds to all of them.
 
 Clocks
 ------
@@ -106,24 +151,27 @@ um, between the pin groups of SM1 and SM2. ``apb_clk`` (8 ns) enters on the
 east edge and reaches only the APB registers in the east region. The two
 clocks are asynchronous.
 
-The insertion delay of ``clk`` is given by the hand-off's views of the
-layout at commit aca86ac, timed with extracted wires and no driver on the
-pin. That layout is not signed off, and the figures must be taken again from
-the signed-off run.
+The insertion delay of ``clk`` below comes from the hand-off views of top
+run 11 (``texture_cache_{corner}.latency``), timed with extracted wires and
+no driver on the pin. The banks' registers are reached through their clk
+pins and the bank's own port-register latency at the same corner
+(``texture_bank_{corner}.latency``, 176.7, 120.4 and 139.5 ps).
 
-======== ================= ============== =========================
-corner   top registers     banks' clk     banks' registers (ps)
-         mean, min-max     pins (ps)
-         (ps)
-======== ================= ============== =========================
-slow     490, 466-519      311            504
-fast     352, 333-379      230            362
-typical  399, 379-426      258            410
-======== ================= ============== =========================
+======== ===================== ============== ====================
+corner   top registers (ps)    banks' clk     banks' registers
+         mean, min to max      pins (ps)      (ps)
+======== ===================== ============== ====================
+slow     445.9, 433.8 to 458.9 295.9          472.6
+fast     315.9, 306.1 to 329.6 213.8          334.2
+typical  359.8, 349.7 to 373.5 242.1          381.6
+======== ===================== ============== ====================
 
-The Liberty view of each corner gives the delay against the clock's input
-slew. The same layout's ECO stage reports 498 ps (slow) and 356 ps (fast)
-with the block constraints' BUFx4 driver on ``clk``.
+The means are taken over the top's 14,192 ``clk`` registers and the eight
+banks' clk pins. The Liberty view of each corner gives the delay against the
+clock's input slew. With the block constraints' BUFx4 driver on ``clk``, the
+ECO stage of the same layout reports 465.1 ps (slow) and 324.0 ps (fast) at
+the top's registers and 315.0 ps and 221.8 ps at the banks' clk pins. The
+figures hold for run 11 only and must be taken again from any later layout.
 
 The clock crossings use two schemes. Control bits (the APB request, the
 core's acknowledge and busy status) pass through two-flop synchronizers.
@@ -239,9 +287,9 @@ east edge clocked by the chain's own clock, and every stage inverts the
 shifted bit (Interface, Test and clocks).
 
 In shift, both clocks run at 100 MHz (10 ns), ``test_mode`` and ``scan_en``
-are held at 1 and every clock gate is open. The layout at commit aca86ac
-stitched 936 bank flops in each bank chain (with 2 pipeline flops at the
-top), 3,532 flops in each of chains 32 to 35 and 53 in chain 36.
+are held at 1 and every clock gate is open. Top run 11 stitches 936 bank
+flops in each bank chain (with 2 pipeline flops at the top), 3,532 flops in
+each of chains 32 to 35 and 53 in chain 36.
 
 Pin order
 ---------
@@ -255,31 +303,73 @@ outstanding requests and its return-buffer depth are agreed with it
 Checks
 ------
 
-What was run on the block, and where the figures stand:
+The bank was run through the whole sign-off, and the top through parts of
+it. Top run 11 is the layout of commit fa25a8e, and the bank's layout is
+that of commit a78b36e.
 
-- The bank passes its sign-off (commit 27c7a9a), with +9.6 ps of setup at
-  the slow corner and +10.1 ps of hold at the fast corner, against the
-  150 ps budgets.
-- The top's sign-off ran in full at commit 649ae4a. 24 checks pass, LVS and
-  the testbench on the netlists among them. Setup misses by 134.9 ps on
-  input port paths, the static drop is 5.17% against 2%, and the banks'
-  scan inputs exceed their slew and load limits.
-- The top's ECO layout at commit aca86ac, from which these views were
-  written, has -174.1 ps of setup at the slow corner and +3.3 ps of hold at
-  the fast corner in the flow's own extraction, with no router violation.
-- Flat timing of both levels with extracted parasitics (commit a4fc011)
-  misses setup by 154.9 ps and hold by 13.5 ps.
-- ``make handoff`` was run on that layout. Each SPEF holds every routed
-  signal net of its level, and the top's GDS holds the bank in eight
-  placements (four R0, four MX).
+================================ ================================================ ==============================
+check                            result                                           run
+================================ ================================================ ==============================
+bank, whole sign-off             SIGNOFF PASS as recorded: setup +11.1 ps         ``signoff run --record``,
+                                 (slow), hold +7.1 ps (fast), 55.98 mW, static    commit a78b36e
+                                 drop 0.682% (4.78 mV), DRC and LVS
+top, slack                       setup met in both modes at every corner (worst   top run 11, ``--only
+                                 +11.4 ps, slow), hold -0.6 ps at 1 of 29,960     slack,electrical,clocks``
+                                 endpoints (fast, both modes), minimum period     (top_iter6)
+                                 and pulse width met
+top, electrical and clocks       pass (slew, load, port buffers, tree, port       same run
+                                 skew, clock slew)
+top, power and IR                509.1 mW, static drop 22.1 mV (VDD, bank 7) and  top run 11, ``--only
+                                 20.0 mV (VSS, bank 6) against 14 mV              power,ir`` with the bank's
+                                                                                  whole run (top_ir6c)
+flat timing of both levels       setup -9.8 ps at 106 endpoints, hold -11.4 ps    ``make flat-timing`` on
+                                 at 185 endpoints, all on the top's own paths     top_iter6 with the bank's
+                                                                                  whole run
+routing                          0 router violations at both levels, global-      ECO stages, commits a78b36e
+                                 route overflow of 1,014 (bank) and 3,333 (top)   and fa25a8e
+                                 derated tracks
+equivalence, scan, reset         equivalent at both levels, shift through every   CI in a clean clone of commit
+                                 chain, the four-state reset runs pass            fa25a8e, whose routed levels
+                                                                                  repeated the stage figures of
+                                                                                  both layouts exactly
+hand-off                         every SPEF holds every routed signal net of its  ``make handoff`` on the ECO
+                                 level (28,112 in the bank, 79,518 in the top),   layouts of both levels
+                                 and the top's GDS places the bank eight times
+                                 (four R0, four MX)
+================================ ================================================ ==============================
+
+The bank's whole run whose power the top's IR run counts ended FAIL on its
+record check alone. That check compared the run's figures with those
+recorded for the bank's earlier layout (3,791.9 um2 of cells against
+3,987.8 um2), and every other check of that run passed. The top's runs also
+flag the pending rows of setup, minimum period and electrical, under which
+nothing fails any more.
+
+The top is not signed off. These items stay open:
+
+- Hold misses by 0.6 ps at one bank input, from
+  ``g_bank[7].u_station.req_addr_q[24]`` to ``u_bank7/req_addr[24]``. The
+  routed ECO's rounds ended for too little gain short of their margin.
+- The static drop at the banks exceeds the top grid's share on both rails,
+  and the top's own cells exceed it on VSS (Supplies and layers).
+- Flat timing misses on the top's own paths, where the top's sign-off with
+  the bank's views passes setup. The difference has not been traced.
+- Global routing overflows at both levels, and the routes are forced past
+  the overflow check.
+- The bank's utilization is 69.8% against 63% within 4 points, because of
+  hold buffers on inputs with a 0 ps minimum delay.
 
 What was not checked:
 
+- DRC, LVS, the bench and the gate-level runs by sign-off on top run 11,
+  which ran only the slack, electrical, clock, power and IR checks (the
+  top's last whole sign-off run was on an earlier layout, commit 649ae4a)
+- the release run of release 1.0, which no figure here comes from
 - the block in MX, MY or R180, or twelve blocks together on a chip
-- LVS of the hand-off's netlist with supplies against its GDS (sign-off's
-  LVS ran on its own netlist)
+- LVS of the hand-off's netlist with supplies against its GDS, and the
+  top's GDS beyond its eight references to the bank
 - the timing views against flat timing of the netlists, and the bank
   against its budgets by interface
-- electromigration on the M9 straps, and the drop with the chip's supply
-  added
+- electromigration on the M9 straps against their currents above, and the
+  drop with the chip's supply and bumps added
 - SPEF at separate RC corners, which the kit's rules do not give
