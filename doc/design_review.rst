@@ -203,8 +203,9 @@ covers a case yet, the last column says so.
        target. Sign-off of top run 11 passes setup and misses hold by
        0.6 ps at one bank input; the L2 return inputs are the ends whose
        hold the routed ECO cannot raise without their setup, as the window
-       foretold. Flat timing of run 11 misses setup by 9.8 ps and hold by
-       11.4 ps on the top's own paths (runs/top-closure.rst)
+       foretold. Flat timing of run 11, with the ports timed from the top
+       sign-off's registers, passes setup and misses hold by 0.9 ps at
+       the same bank input (runs/top-closure.rst)
    * - CR-2
      - Sign-off gives the static drop as a share of the typical 0.70 V
        (34.6 mV reads as 4.94%), while the limits hold at 0.63 V. A bank at

@@ -830,6 +830,8 @@ what sign-off does not measure, each seen to fail on a planted fault:
 - a four-state reset run of the top's RTL and the bank's netlist, in which
   no control output may be unknown after reset
 - flat timing of both netlists with each level's extracted parasitics, in
-  both modes at both corners, against the top's constraints
+  both modes at both corners, against the top's constraints, with the port
+  budgets counted from the registers that the top's sign-off measured (the
+  banks' registers, later by 37 to 52 ps, would move the mean)
 - the bank abstract's pins in both orientations, and the stage figures
   against the pending list

@@ -303,8 +303,32 @@ and +16.2 ps). The bank's port registers lie 9.5 to 31.0 ps (fast corner) and 33
 -154.9 ps and -13.5 ps (commit a4fc011). On run 11 (top_iter6 with the same bank run)
 flat timing gives setup -9.8 ps at 106 ends and hold -11.4 ps at 185 ends, again all of
 them the top's own paths (top to bank +63.9 ps setup and -0.9 ps hold), although the
-top's sign-off with the bank's views passes setup there; the difference has not been
-traced.
+top's sign-off with the bank's views passes setup there.
+
+The worst of those paths are all port paths: ``l2_rsp_data[123]`` into
+``u_l2_port.land_data_q[123]`` (setup, slow) and ``scan_exit_7`` to ``scan_out[7]`` (hold,
+fast). The SDC places the port budgets at the mean clock arrival of the registers, and in
+the flat design that mean takes in the banks' 64,000 registers, which lie 37 to 52 ps
+later than the top's own. Flat timing's reference registers were therefore bank registers
+(``u_bank0/u_data.u_decode_low.out_texels[242]`` at the slow corner,
+``u_bank1/u_lookup.plru[133]`` at the fast one), where the top's sign-off measured top
+registers (``u_l2_port.bank_credit_q[5]`` and ``u_l2_port.g_return_place[7].data_q[124]``),
+so every port budget moved by the difference. No bank register stands on a port path, and
+the integration notes give the insertion delay to the top's registers as the ports'
+reference. Flat timing now times the ports from the registers that the top's sign-off
+measured for the same mode and corner, read from the constraints as that run read them,
+and stops if it finds none (planted fault ``no_reference``).
+
+============================= ============== ============== ============== ============
+flat timing of run 11         setup, slow    hold, fast     top-internal   top to bank
+                              (ps)           (ps)           hold (ps)      hold (ps)
+============================= ============== ============== ============== ============
+mean over every register      -9.8 (106)     -11.4 (185)    -11.4          -0.9
+top sign-off's registers      +11.0          -0.9 (4)       +1.8           -0.9
+============================= ============== ============== ============== ============
+
+What remains is the hold miss at bank 7's request address that the top's sign-off also
+reads (-0.6 ps there, -0.9 ps flat, 4 pins). Both modes give the same figures.
 
 Static IR drop
 --------------

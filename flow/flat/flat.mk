@@ -19,6 +19,10 @@ flat-timing: $(FLAT_REPORTS)
 # Sign-off names its parasitics by corner.
 flat_spef = $(if $(filter slow,$(1)),SS,FF).spef
 
+# The constraints as the top's sign-off read them for a mode and corner, which name the
+# registers that its port budgets count from.
+flat_top_constraints = $(FLAT_TOP_SIGNOFF)/timing/$(1)/$(if $(filter slow,$(2)),SS,FF)/effective.sdc
+
 # DEVELOPMENT INPUTS
 # Until the top is routed, FLAT_DEVELOPMENT=1 stands the placed top in for its sign-off
 # netlist and extraction. The summary then fails, whatever the slack.
@@ -43,7 +47,8 @@ $(FLAT)/dev/texture_cache.v $(FLAT)/dev/texture_cache.spef &: $(FLAT)/dev/inputs
 # SESSIONS
 define flat_session
 $(FLAT)/$(1)_$(2).inputs.sha: $(call flat_top_netlist) $(call flat_top_spef,$(2)) \
-		$(FLAT_BANK_SIGNOFF)/layout/final.v $(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,$(2)) FORCE
+		$(FLAT_BANK_SIGNOFF)/layout/final.v $(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,$(2)) \
+		$(if $(filter 1,$(FLAT_DEVELOPMENT)),,$(call flat_top_constraints,$(1),$(2))) FORCE
 	@$$(call stamp,$$(filter-out FORCE,$$^) $(FLAT_SDC_DIR)/texture_cache.$(1).sdc flow/platform.tcl flow/flat/flat_timing.tcl,$$(ROUTER) $(FLAT_DEVELOPMENT))
 
 $(FLAT)/$(1)_$(2).rpt: THREADS = $(FLAT_THREADS)
@@ -52,6 +57,7 @@ $(FLAT)/$(1)_$(2).rpt: $(FLAT)/$(1)_$(2).inputs.sha
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$$@ FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		FLAT_SDC=$(FLAT_SDC_DIR)/texture_cache.$(1).sdc \
 		FLAT_TOP_NETLIST=$(call flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+		FLAT_TOP_CONSTRAINTS=$(call flat_top_constraints,$(1),$(2)) \
 		FLAT_BANK_NETLIST=$(FLAT_BANK_SIGNOFF)/layout/final.v \
 		FLAT_BANK_SPEF=$(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,$(2)) \
 		$$(call layout_stage,flow/flat/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
@@ -59,9 +65,9 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # PLANTED FAULTS
-# A session with a missing SPEF must stop, one with 100 nets cut from the top's SPEF must
-# count them as unannotated, a period cut by 90 ps must show inside the banks, and the
-# summary must fail on each planted report fault.
+# A session with a missing SPEF or without the top's reference registers must stop, one with
+# 100 nets cut from the top's SPEF must count them as unannotated, a period cut by 90 ps must
+# show inside the banks, and the summary must fail on each planted report fault.
 FLAT_FAULTS := $(FLAT)/faults
 flat-faults: THREADS = $(FLAT_THREADS)
 flat-faults: $(FLAT_REPORTS)
@@ -69,15 +75,27 @@ flat-faults: $(FLAT_REPORTS)
 	@if ( FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_FAULTS)/no_spef.rpt FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		FLAT_SDC=$(FLAT_SDC_DIR)/texture_cache.func.sdc \
 		FLAT_TOP_NETLIST=$(call flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,slow) \
+		FLAT_TOP_CONSTRAINTS=$(call flat_top_constraints,func,slow) \
 		FLAT_BANK_NETLIST=$(FLAT_BANK_SIGNOFF)/layout/final.v FLAT_BANK_SPEF=$(FLAT_FAULTS)/absent.spef \
 		$(call layout_stage,flow/flat/flat_timing.tcl,$(FLAT_FAULTS)/no_spef.log) ) > /dev/null; then \
 		echo "FAIL no_spef: the session ran without the bank's SPEF"; exit 1; \
 	else echo "pass no_spef: $$(grep -m1 -o 'flat timing: .*' $(FLAT_FAULTS)/no_spef.log)"; fi
+	@printf 'create_clock -name clk -period 0.69 [get_ports {clk}]\n' > $(FLAT_FAULTS)/no_reference.sdc
+	@if ( FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_FAULTS)/no_reference.rpt FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
+		FLAT_SDC=$(FLAT_SDC_DIR)/texture_cache.func.sdc \
+		FLAT_TOP_NETLIST=$(call flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,slow) \
+		FLAT_TOP_CONSTRAINTS=$(FLAT_FAULTS)/no_reference.sdc \
+		FLAT_BANK_NETLIST=$(FLAT_BANK_SIGNOFF)/layout/final.v \
+		FLAT_BANK_SPEF=$(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,slow) \
+		$(call layout_stage,flow/flat/flat_timing.tcl,$(FLAT_FAULTS)/no_reference.log) ) > /dev/null; then \
+		echo "FAIL no_reference: the session ran without the top's reference registers"; exit 1; \
+	else echo "pass no_reference: $$(grep -m1 -o 'flat timing: .*' $(FLAT_FAULTS)/no_reference.log)"; fi
 	sed 's/-period 690 /-period 600 /' $(FLAT_SDC_DIR)/texture_cache.func.sdc > $(FLAT_FAULTS)/texture_cache.func.sdc
 	@grep -q -- '-period 600 ' $(FLAT_FAULTS)/texture_cache.func.sdc || { echo "FAIL the period could not be cut"; exit 1; }
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_FAULTS)/func_slow_600.rpt FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		FLAT_SDC=$(FLAT_FAULTS)/texture_cache.func.sdc \
 		FLAT_TOP_NETLIST=$(call flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,slow) \
+		FLAT_TOP_CONSTRAINTS=$(call flat_top_constraints,func,slow) \
 		FLAT_BANK_NETLIST=$(FLAT_BANK_SIGNOFF)/layout/final.v \
 		FLAT_BANK_SPEF=$(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,slow) \
 		$(call layout_stage,flow/flat/flat_timing.tcl,$(FLAT_FAULTS)/func_slow_600.log)
@@ -86,6 +104,7 @@ flat-faults: $(FLAT_REPORTS)
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_FAULTS)/top_cut.rpt FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		FLAT_SDC=$(FLAT_SDC_DIR)/texture_cache.func.sdc \
 		FLAT_TOP_NETLIST=$(call flat_top_netlist) FLAT_TOP_SPEF=$(FLAT_FAULTS)/top_cut.spef \
+		FLAT_TOP_CONSTRAINTS=$(call flat_top_constraints,func,slow) \
 		FLAT_BANK_NETLIST=$(FLAT_BANK_SIGNOFF)/layout/final.v \
 		FLAT_BANK_SPEF=$(FLAT_BANK_SIGNOFF)/parasitics/$(call flat_spef,slow) \
 		$(call layout_stage,flow/flat/flat_timing.tcl,$(FLAT_FAULTS)/top_cut.log)

@@ -44,8 +44,45 @@ read_parasitics
 # The SDC places the port budgets at the mean clock arrival, which is measured only once the
 # tree is marked as built. That measure times the design before set_load is applied, and
 # the reduced nets keep the earlier load, so the parasitics are read again afterwards.
+# Port budgets count from the mean clock arrival at the registers. In the flat design that
+# mean would take in the banks' registers, which lie up to 50 ps later than the top's own
+# and stand on no port path, and so shift every port budget. The ports are therefore timed
+# from the registers that the top's own sign-off measured for this mode and corner.
 set ::clock_tree_built 1
-read_sdc [dict get $inputs sdc]
+set sdc_path [dict get $inputs sdc]
+if {!$development} {
+    set handle [open $::env(FLAT_TOP_CONSTRAINTS)]
+    set effective [read $handle]
+    close $handle
+    set ::port_reference {}
+    foreach {match clock pin} [regexp -all -inline -- \
+        {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $effective] {
+        if {[dict exists $::port_reference $clock] && [dict get $::port_reference $clock] ne $pin} {
+            error "flat timing: two reference registers for $clock in $::env(FLAT_TOP_CONSTRAINTS)"
+        }
+        dict set ::port_reference $clock $pin
+    }
+    foreach clock {clk apb_clk} {
+        if {![dict exists $::port_reference $clock]} {
+            error "flat timing: no reference register for $clock in $::env(FLAT_TOP_CONSTRAINTS)"
+        }
+    }
+    proc top_reference {clock} {
+        set pin [get_pins -quiet [dict get $::port_reference $clock]]
+        if {![llength $pin]} { error "flat timing: reference register [dict get $::port_reference $clock] not found" }
+        return [list -clock [get_clocks $clock] -reference_pin $pin]
+    }
+    set source [open $sdc_path]
+    set text [read $source]
+    close $source
+    set count [regsub -all {\[at_mean_arrival (\S+)\]} $text {[top_reference \1]} text]
+    if {$count != 2} { error "flat timing: expected two at_mean_arrival calls in $sdc_path, found $count" }
+    set sdc_path [file rootname $report_path].sdc
+    set copy [open $sdc_path w]
+    puts -nonewline $copy $text
+    close $copy
+}
+read_sdc $sdc_path
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -17,8 +17,8 @@ above M5 left out: the eight bank placements (north row R0, south row MX) around
 spine, the crossbar hub between bank columns 1 and 2 with the SM stations above and below
 it, and the east region at the right.
 
-**Release 1.0, not signed off at the top.** This commit is release 1.0. Its release run is
-one `make signoff` from a clean checkout of it, with `signoff run --release` at the bank,
+**Release 1.0, not signed off at the top.** Release 1.0 is commit 467f324. Its release run
+is one `make signoff` from a clean checkout of it, with `signoff run --release` at the bank,
 recorded in runs/ once it ends. The bank is signed off: its whole sign-off run gives
 SIGNOFF PASS on the layout that the flow builds. The top goes out from its best routed
 database (run 11), routed with no router violation; sign-off's electrical and clock checks
@@ -29,7 +29,7 @@ signoff/pending:
   rounds end for too little gain short of their margin;
 - static IR drop 22.1 mV on VDD and 20.0 mV on VSS at the banks, against sign-off's 14 mV:
   each bank's current converges on the one narrow M6 strap across its middle;
-- flat timing misses at the top's own paths (setup -9.8 ps, hold -11.4 ps), not traced;
+- flat timing misses hold by 0.9 ps at the same bank input pins;
 - global-route overflow at both levels (1,014 and 3,333 derated tracks), routes forced past
   the check, and the bank's utilization (69.8% against 63%, hold buffers for inputs with 0 ps
   minimum delay).
@@ -46,7 +46,7 @@ clock owners for agreement and is not yet accepted.
 | bench, mutants | every run passes; 85% of mutants | 16 of 16 runs; mutants pass, bank 28 of 30 and top 30 of 30 caught | same run and `--only mutants` at both levels, commit efecec6 (runs/mutants.rst) |
 | core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.1 ps, hold +7.1 ps at sign-off (SIGNOFF PASS); +6.1 ps and +11.1 ps in the flow | whole sign-off with `--record`, flow of commit a78b36e |
 | core clock, top | as above | setup met, hold -0.6 ps at 1 of 29,960 endpoints at sign-off; flow +17.5 ps and +4.7 ps | top run 11, `--only slack,electrical,clocks` (top_iter6), commit fa25a8e |
-| flat timing | closes across both levels | setup -9.8 ps, hold -11.4 ps, all at the top's own paths (run 11) | `make flat-timing` on top_iter6, commit fa25a8e |
+| flat timing | closes across both levels | setup met (+11.0 ps), hold -0.9 ps at 4 bank 7 input pins (run 11) | `make flat-timing` on top_iter6, ports timed from the top sign-off's registers (flow of commit fa25a8e, flat timing of this commit) |
 | routing | no violation, no overflow | 0 router violations at both levels; derated overflow 1,014 (bank) and 3,333 (top) tracks, listed | ECO stages, commits a78b36e and fa25a8e |
 | partition utilization | 63% within 4 points | 69.8% routed, listed | bank ECO stage and sign-off, commit a78b36e |
 | static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.78 mV; top 22.1 mV (VDD) and 20.0 mV (VSS) at the banks, 11.1 mV at the top's own cells, listed | bank whole sign-off, commit a78b36e; top `--only power,ir` (top_ir6c), run 11, commit fa25a8e |
