@@ -28,17 +28,17 @@ class Unreadable(Exception):
 # WINDOWS
 
 def window_numbers(folder):
-    numbers = []
-    for path in glob.glob(os.path.join(folder, "window*.lyrdb")):
-        match = re.fullmatch(r"window(\d+)\.lyrdb", os.path.basename(path))
+    numbers = set()
+    for path in glob.glob(os.path.join(folder, "window*.*")):
+        match = re.fullmatch(r"window(\d+)\.(lyrdb|gds)", os.path.basename(path))
         if match:
-            numbers.append(int(match.group(1)))
+            numbers.add(int(match.group(1)))
     return sorted(numbers)
 
 
 def finished(folder, number):
     path = os.path.join(folder, f"window{number}.log")
-    if not os.path.isfile(path):
+    if not os.path.isfile(path) or not os.path.isfile(os.path.join(folder, f"window{number}.lyrdb")):
         return False
     lines = [line.strip() for line in open(path, errors="replace") if line.strip()]
     return bool(lines) and lines[-1] == FINISHED
@@ -174,10 +174,10 @@ def main():
 
     numbers = window_numbers(args.folder)
     if not numbers:
-        sys.exit(f"drc_window_markers: no window marker databases (windowN.lyrdb) in {args.folder}")
+        sys.exit(f"drc_window_markers: no windows (windowN.gds, windowN.lyrdb) in {args.folder}")
     unfinished = [number for number in numbers if not finished(args.folder, number)]
     if unfinished and not args.finished_only:
-        sys.exit(f"drc_window_markers: {len(unfinished)} windows have no finished log "
+        sys.exit(f"drc_window_markers: {len(unfinished)} windows have no marker database or no finished log "
                  f"(window{unfinished[0]} first); give --finished-only for a run still going")
     numbers = [number for number in numbers if number not in unfinished]
     if not numbers:
@@ -215,8 +215,9 @@ def main():
             elsewhere[rule] = elsewhere.get(rule, 0) + 1
 
     print(f"folder      {args.folder}")
-    print(f"windows     {len(numbers)} read" + (f", {len(unfinished)} not finished and not read: "
-                                                 + " ".join(f"window{n}" for n in unfinished) if unfinished else ""))
+    print(f"windows     {len(numbers)} read" + (f", {len(unfinished)} not finished and not read" if unfinished else ""))
+    if unfinished:
+        print("not read    " + " ".join(f"window{number}" for number in unfinished))
     print(f"margin      {args.margin:.3f} um from the cut edge; a window side on the die's edge is not a cut")
     if stock is None:
         print("listed      no violations.txt yet, so no rule is known to be listed")
