@@ -127,36 +127,43 @@ M3.A.1       Min. area of M3 : 504nm2
 M4.S.3       Min. horizontal tip-to-tip spacing between two M4 on adjacent tracks : 40nm
 ============ ==================================================================
 
-Top, read while its run was going
----------------------------------
+Top
+---
 
 The top's whole sign-off run of the release run (release 1.0, commit
-467f324) cuts 495 windows of 11.2 by 11.1 um from its die. When we read its
-DRC folder, 39 windows had finished and it had written no violations.txt
-yet, so we cannot tell which rules it lists. In those windows every marker
-of the rules below lies at a cut edge. We did not compare them with the
-top's GDS.
+467f324) cuts 495 windows of 11.2 by 11.1 um from its die, and its DRC
+check passed with every listed marker in stock rules. Read once the run's
+DRC had ended, every marker of the rules that it does not list lies at a
+cut edge, and none inside:
 
 ============ ======= ====== ======
 rule         markers at cut inside
 ============ ======= ====== ======
-GCUT.AUX.1   84      84     0
-M4.W.5       76      76     0
-M5.W.5       48      48     0
-M2.A.1       21      21     0
-NSELECT.W.1  18      18     0
-PSELECT.W.1  18      18     0
-M6.W.5       16      16     0
-V1.M2.EN.2   8       8      0
-M3.A.1       6       6      0
+GCUT.AUX.1   555     555    0
+M4.W.5       216     216    0
+NSELECT.W.1  169     169    0
+PSELECT.W.1  166     166    0
+M5.W.5       106     106    0
+V1.M2.EN.2   43      43     0
+M2.A.1       30      30     0
+M6.W.5       26      26     0
+ACTIVE.AUX.1 22      22     0
+M3.A.1       20      20     0
+M3.W.1       2       2      0
+M2.S.2       1       1      0
+M2.S.6       1       1      0
 ============ ======= ====== ======
 
-The other 13 rules in those windows (V2.M3.AUX.2, V4.M5.AUX.2 to
-V7.M8.AUX.2, M1.S.2, LIG.S.4-5, M4.S.3 to M4.S.5, M5.S.5, V0.S.1 and
-GATE.S.1) have 72,379 of their 78,824 markers inside. Once the run has
-ended, this command reads all of its windows and its violations.txt::
+The 14 listed rules hold 550,556 of their 601,909 markers inside the
+windows, the largest share in the via stacks of the power grid
+(V7.M8.AUX.2 with 303,119 inside, V5.M6.AUX.2 with 91,182). The M4.S.2
+markers of the bank's SRAM abstracts do not occur in the top's windows.
+We did not compare the top's windows with its GDS near each marker, as we
+did for the bank. The table comes from::
 
     python3 scripts/drc_window_markers.py build/signoff/texture_cache/drc
+
+(2 minutes 16 seconds for the 495 windows).
 
 Command
 -------
@@ -178,9 +185,9 @@ cut is not thereby harmless.
 What was not examined
 ---------------------
 
-* 456 of the top's 495 windows, and which rules its run lists. The new
-  rules at the top (NSELECT.W.1, PSELECT.W.1, M5.W.5, M6.W.5) were not
-  looked at in its layout.
+* The rules new at the top (NSELECT.W.1, PSELECT.W.1, M5.W.5, M6.W.5,
+  M3.W.1) were not looked at in its layout. Every one of their markers
+  lies at a cut edge.
 * The 114 windows of the bank that the run did not sample.
 * How sign-off chooses the markers it lists. The databases hold more
   markers of the listed rules than violations.txt does (9,856 against
