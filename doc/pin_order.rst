@@ -26,11 +26,11 @@ sm  edge  span_from span_to pins first_um last_um layers    pitch_um closest_um 
 sm0 north 1.000     246.050 324  42.540   204.048 M5 and M7 0.500    0.060      0.128
 sm1 north 303.832   493.100 324  322.764  473.616 M5 and M7 0.467    0.052      0.128
 sm2 north 495.100   662.552 324  511.884  645.264 M5 and M7 0.413    0.052      0.128
-sm3 north 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.060      0.128
+sm3 north 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.052      0.128
 sm4 south 1.000     246.050 324  42.540   204.048 M5 and M7 0.500    0.060      0.128
 sm5 south 303.832   493.100 324  322.764  473.616 M5 and M7 0.467    0.052      0.128
 sm6 south 495.100   662.552 324  511.884  645.264 M5 and M7 0.413    0.052      0.128
-sm7 south 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.060      0.128
+sm7 south 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.052      0.128
 === ===== ========= ======= ==== ======== ======= ========= ======== ========== ================
 
 SM0, north edge
@@ -106,7 +106,7 @@ first pins                count layers x_from  x_to
 1029  sm3_rsp_valid       1     M7     811.216 811.216
 1030  sm3_rsp_beat        1     M5     811.692 811.692
 1031  sm3_rsp_id[0:10]    11    M5/M7  812.176 817.232
-1042  sm3_rsp_data[0:255] 256   M5/M7  818.220 946.064
+1042  sm3_rsp_data[0:255] 256   M5/M7  817.692 946.064
 ===== =================== ===== ====== ======= =======
 
 SM4, south edge
@@ -182,7 +182,7 @@ first pins                count layers x_from  x_to
 1028  sm7_rsp_valid       1     M7     811.216 811.216
 1029  sm7_rsp_beat        1     M5     811.692 811.692
 1030  sm7_rsp_id[0:10]    11    M5/M7  812.176 817.232
-1041  sm7_rsp_data[0:255] 256   M5/M7  818.220 946.064
+1041  sm7_rsp_data[0:255] 256   M5/M7  817.692 946.064
 ===== =================== ===== ====== ======= =======
 
 East edge
@@ -190,25 +190,25 @@ East edge
 
 The east edge carries the L2 ports, the APB port, ``apb_clk``, both resets and the
 test ports. Its 351 pins lie on M4 and M6 from y = 193.980 down to 16.848 um, at a pitch of 0.506 um
-(closest 0.052 um, 0.448 um on one layer). The L2 groups are listed for the
+(closest 0.052 um, 0.128 um on one layer). The L2 groups are listed for the
 L2 owner in the table below.
 
 ========== ==== ========= ======= ======= ======== ==========
 group      pins layers    y_from  y_to    pitch_um closest_um
 ========== ==== ========= ======= ======= ======== ==========
-apb        83   M4 and M6 193.980 152.988 0.500    0.084
+apb        83   M4 and M6 193.980 152.988 0.500    0.052
 l2_request 54   M4 and M6 151.980 125.456 0.500    0.052
 reset      1    M4        124.428 124.428 0.000    0.000
 l2_return  137  M4 and M6 123.420 55.404  0.500    0.052
-test       76   M4 and M6 54.396  16.848  0.501    0.084
+test       76   M4 and M6 54.396  16.848  0.501    0.052
 ========== ==== ========= ======= ======= ======== ==========
 
 ===== ================== ===== ====== ======= =======
 first pins               count layers y_from  y_to
 ===== ================== ===== ====== ======= =======
 1     apb_clk            1     M4     193.980 193.980
-2     apb_rst_n          1     M6     193.488 193.488
-3     apb_psel           1     M4     193.020 193.020
+2     apb_rst_n          1     M6     192.976 192.976
+3     apb_psel           1     M4     192.924 192.924
 4     apb_penable        1     M6     192.464 192.464
 5     apb_pwrite         1     M4     192.012 192.012
 6     apb_paddr[0:11]    12    M4/M6  191.504 186.012
@@ -226,8 +226,8 @@ first pins               count layers y_from  y_to
 141   l2_rsp_tag[0:6]    7     M4/M6  122.412 119.388
 148   l2_rsp_data[0:127] 128   M4/M6  118.928 55.404
 276   test_mode          1     M4     54.396  54.396
-277   scan_en            1     M6     53.904  53.904
-278   scan_in[0:36]      37    M4/M6  53.388  35.388
+277   scan_en            1     M6     52.816  52.816
+278   scan_in[0:36]      37    M4/M6  52.764  35.388
 315   scan_out[0:36]     37    M4/M6  34.896  16.848
 ===== ================== ===== ====== ======= =======
 
@@ -244,9 +244,9 @@ tree. The timing view of each corner gives the delay against the clock's input s
 ======= =========== ========== ========== ============ =================
 corner  top_mean_ps top_min_ps top_max_ps bank_pins_ps bank_registers_ps
 ======= =========== ========== ========== ============ =================
-slow    489.6       466.0      518.8      311.1        503.5
-fast    351.8       333.0      378.7      230.3        362.0
-typical 398.6       378.5      426.1      258.0        410.2
+slow    445.9       433.8      458.9      295.9        472.6
+fast    315.9       306.1      329.6      213.8        334.2
+typical 359.8       349.7      373.5      242.1        381.6
 ======= =========== ========== ========== ============ =================
 
-From the layout of commit aca86ac: ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
+From the layout of release 1.0 (commit 467f324), the layout of top run 11: ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
