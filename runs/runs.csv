@@ -49,3 +49,4 @@ top-closure-8,texture_cache,da8cc8b,eco,6.8,0.0,12.0,3356,0,,52.0,top-closure.rs
 top-closure-9,texture_cache,687457e,eco,12.9,0.0,12.0,3326,0,,52.0,top-closure.rst,scan wires repaired and output ports buffered after the tree; sign-off -1.1 ps setup and -1.0 ps hold (top_iter4); IR 22.8 and 23.7 mV (top_ir4); flat -13.3 ps and -9.5 ps
 top-closure-10,texture_cache,3750f8b,eco,2.8,0.0,4.4,1444,0,,52.0,top-closure.rst,M6 straps across each bank's middle and ECO margins 20 and 18 ps; routed -38.0 ps; sign-off -8.4 ps at one SM input and hold met (top_iter5)
 top-closure-11,texture_cache,fa25a8e,eco,17.5,0.0,4.7,3333,0,,52.0,top-closure.rst,outer SMs' stations next to the die's edge; routed -56.1 ps; sign-off setup met and hold -0.6 ps at one end (top_iter6); flat -9.8 ps and -11.4 ps
+release-1.0,texture_cache,467f324,signoff,11.4,0.0,-0.6,3333,0,11501.8,51.9,release-1.0.rst,make signoff in a clean clone: bank SIGNOFF PASS and its release bars pass; top SIGNOFF OPEN (hold -0.6 ps at one bank input; IR 22.1 and 20.0 mV); flat -9.8 and -11.4 ps with the release script
