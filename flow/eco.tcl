@@ -27,6 +27,68 @@ proc cell_snapshot {block} {
     return $cells
 }
 
+# Wires of nets whose pins changed or moved are removed, and the incremental global route
+# that global_route -start_incremental opened is closed over them. Only new and resized cells
+# may move, so the others are locked around legalization.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+proc legalize_and_reroute {block cells_before pins_before congestion_report} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+            dict set changed_cells $name 1
+        }
+    }
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            lappend pins $name/[[$iterm getMTerm] getName]
+            if {[dict exists $changed_cells $name]} { set touched 1 }
+        }
+        set name [$net getName]
+        if {$touched || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets removed"
+
+    tee -variable route_log [list global_route -end_incremental -allow_congestion \
+        -congestion_report_file $congestion_report]
+    if {[regexp {capacity by (\d+) tracks} $route_log -> overflow]} { return $overflow }
+    if {[regexp {GRT-1279\]} $route_log]} { return "" }
+    error "eco: no overflow figure in the incremental global route's messages"
+}
+
 # STARTING POINT
 extract_parasitics -for_timing -ext_model_file $rules
 set start [corner_slacks]
@@ -61,65 +123,46 @@ if {[file exists $hook]} {
     puts "eco: repair by $hook"
     source $hook
 } else {
-    set pins_before {}
-    foreach net [$block getNets] {
-        set pins [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]
-        dict set pins_before [$net getName] [lsort $pins]
-    }
-
+    set pins_before [net_pins $block]
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    set overflow [legalize_and_reroute $block $cells_before $pins_before $reports/eco.congestion.rpt]
+    if {$overflow eq ""} { error "eco: the incremental global route gave no overflow figure" }
+}
 
-    # Only new and resized cells may move, so the others are locked around legalization.
-    set held {}
+# HOLD AT THE HARDENED BLOCKS' PINS
+# Where the level names a hardened block, every input pin of it that stays under the hold
+# margin after the repair, with setup to spare, gets one buffer in front of it. Sign-off read
+# such pins up to 14 ps worse than the flow's extraction (run 11: +13.4 against -0.6 ps at
+# u_bank7/req_addr[24]), and the routed repair's rounds ended there for too little gain.
+if {[info exists pin_hold_master]} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set weak_pins {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+        if {[[$inst getMaster] getName] ne $pin_hold_master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set hold [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+            set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+            if {$hold < $hold_margin && $setup > $pin_hold_setup} { lappend weak_pins $pin }
         }
     }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-
-    # Wires of nets whose pins changed or moved
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-            dict set changed_cells $name 1
+    puts "eco: [llength $weak_pins] $pin_hold_master input pins under the hold margin get a buffer"
+    if {[llength $weak_pins]} {
+        set cells_before_pins [cell_snapshot $block]
+        set pins_before [net_pins $block]
+        global_route -start_incremental
+        foreach pin $weak_pins {
+            insert_buffer -buffer_cell $pin_hold_buffer -load_pins $pin -buffer_name pin_hold \
+                -net_name pin_hold
         }
-    }
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set pins {}
-        set touched 0
-        foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            lappend pins $name/[[$iterm getMTerm] getName]
-            if {[dict exists $changed_cells $name]} { set touched 1 }
-        }
-        set name [$net getName]
-        if {$touched || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "eco: wires of $destroyed nets removed"
-
-    tee -variable route_log [list global_route -end_incremental -allow_congestion \
-        -congestion_report_file $reports/eco.congestion.rpt]
-    if {![regexp {capacity by (\d+) tracks} $route_log -> overflow]} {
-        error "eco: no overflow figure in the incremental global route's messages"
+        # A route that adds no overflow leaves the repair's figure standing (GRT-1279).
+        set added [legalize_and_reroute $block $cells_before_pins $pins_before \
+            $reports/eco.pins.congestion.rpt]
+        if {$added ne ""} { set overflow $added }
     }
 }
 

@@ -22,6 +22,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # corner and hold at 18 ps at the fast corner.
 set setup_margin 20
 set hold_margin 18
+
+# Bank input pins still under the hold margin after the repair get a buffer each, where
+# their setup slack is over 100 ps.
+set pin_hold_master texture_bank
+set pin_hold_buffer BUFx2_ASAP7_75t_L
+set pin_hold_setup 100
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
 source flow/eco.tcl
