@@ -205,7 +205,9 @@ covers a case yet, the last column says so.
        hold the routed ECO cannot raise without their setup, as the window
        foretold. Flat timing of run 11, with the ports timed from the top
        sign-off's registers, passes setup and misses hold by 0.9 ps at
-       the same bank input (runs/top-closure.rst)
+       the same bank input. Run 12 buffers the bank inputs left under the
+       hold margin and passes sign-off's slack (setup +11.4 ps, hold
+       +2.3 ps) and flat timing (+11.0 and +2.2 ps; runs/top-closure.rst)
    * - CR-2
      - Sign-off gives the static drop as a share of the typical 0.70 V
        (34.6 mV reads as 4.94%), while the limits hold at 0.63 V. A bank at
@@ -220,7 +222,11 @@ covers a case yet, the last column says so.
      - open: the bank's own drop fits (4.78 mV). The flow builds wider M8
        pairs every 6.25 um and a pair of M6 straps across each bank's
        middle; sign-off reads 22.1 mV (VDD) and 20.0 mV (VSS) at the banks on top
-       run 11 against 14 mV (Plan, Power grid)
+       run 11 and in the release run of release 1.0 against 14 mV (Plan,
+       Power grid). A trial grid with M7 every 1.8 um across the banks'
+       middle bands read 11.6 mV on VDD and 14.6 mV on VSS; its
+       placement missed setup in the hub, so it is not in the flow yet
+       (runs/top-closure.rst)
    * - CR-3
      - The plan would have stated that the ``clk`` pin is agreed with the
        cluster's clock owner. No such agreement exists, and the pin order

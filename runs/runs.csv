@@ -50,3 +50,6 @@ top-closure-9,texture_cache,687457e,eco,12.9,0.0,12.0,3326,0,,52.0,top-closure.r
 top-closure-10,texture_cache,3750f8b,eco,2.8,0.0,4.4,1444,0,,52.0,top-closure.rst,M6 straps across each bank's middle and ECO margins 20 and 18 ps; routed -38.0 ps; sign-off -8.4 ps at one SM input and hold met (top_iter5)
 top-closure-11,texture_cache,fa25a8e,eco,17.5,0.0,4.7,3333,0,,52.0,top-closure.rst,outer SMs' stations next to the die's edge; routed -56.1 ps; sign-off setup met and hold -0.6 ps at one end (top_iter6); flat -9.8 ps and -11.4 ps
 release-1.0,texture_cache,467f324,signoff,11.4,0.0,-0.6,3333,0,11501.8,51.9,release-1.0.rst,make signoff in a clean clone: bank SIGNOFF PASS and its release bars pass; top SIGNOFF OPEN (hold -0.6 ps at one bank input; IR 22.1 and 20.0 mV); flat -9.8 and -11.4 ps with the release script
+top-closure-12,texture_cache,cd173a4,eco,17.5,0.0,4.7,3333,0,11984.7,51.9,top-closure.rst,96 BUFx2 at the bank input pins under the hold margin after the routed repair; sign-off setup +11.4 ps and hold +2.3 ps (top_iter8)
+grid-trial-B,texture_cache,467f324,eco,14.7,0.0,4.3,8455,0,,52.0,top-closure.rst,flow of release 1.0 with M7 every 1.8 um over the banks' middle bands drawn in the banks' own grids (not kept); VDD drop 11.3 mV but VSS 32.8 mV in the pin strips left without M7 straps
+grid-trial-C,texture_cache,9cb71a6,eco,-67.7,-1302.5,4.5,4625,0,,52.0,top-closure.rst,with runs/trials/bank-band-m7.patch and the pin buffers: the extra M7 drawn by the core grid and cut to the bands; drop 11.6 mV VDD and 14.6 mV VSS (top_ir8); placement missed setup in the hub; not kept

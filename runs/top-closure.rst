@@ -363,3 +363,76 @@ segment, and M8 takes 5.0 mV, M7 4.8 mV and M6 4.6 mV: the worst VDD drop only f
 22.8 to 22.1 mV (bank 7) and on VSS from 23.7 to 20.0 mV (bank 6; top_ir6c, the banks' whole sign-off run in the same build folder).
 The middle straps need the width and the M7 connections of the path that feeds them, which
 has not been tried.
+
+Bank middles: wider M6 and more M7 (trials after release 1.0)
+--------------------------------------------------------------
+
+The segment currents of top_ir6c put most of a bank's drop on the short runs around the M6
+strap across its middle: up to 6 mA along the 0.288 um strap (1.32 ohm/um) over up to
+5.4 um to the nearest M7 strap of the net, and 5.5 mA up 1.2 um of M7 to the nearest M8
+strap. Three grids were tried, each from the floorplan with the flow of release 1.0
+(runs/trials/bank-band-m7.patch holds the last):
+
+========================== ============ ============== =============== =====================
+grid                       GR overflow  routed setup   ECO setup/hold  sign-off drop,
+                           (tracks)     (ps)           (ps)            VDD / VSS (mV)
+========================== ============ ============== =============== =====================
+run 11 (release 1.0)       2,982        -56.1          +17.5 / +4.7    22.1 / 20.0
+A: banks' own grids draw   7,218        stopped        -               -
+M7 every 1.8 um over the
+whole bank
+B: as A, cut to 12.5 um    4,029        -50.5          +14.7 / +4.3    11.3 / 32.8
+either side of the middle
+C: core grid draws the     4,472        -67.7          -67.7 / +4.5    11.6 / 14.6
+extra M7, cut to the same
+bands; core straps whole
+========================== ============ ============== =============== =====================
+
+All three widen the middle pair to 0.416 um. Over whole banks (A) the dense M7 took 13% of
+the top's M7 tracks and more than doubled the global route's overflow, so it was stopped
+there. Cut to the band (B), the bank's VDD drop halved to 11.3 mV (1.62%, under sign-off's
+2%), which confirms where the drop was. VSS, however, rose to 32.8 mV at a port buffer in the
+north pin strip (load_slew18659 at 738.7, 246.2 um): a bank's own grid that holds M7 cuts
+the core's M7 straps at the bank and its halo, and the strips between the banks and the die's
+edge were left without a VSS strap (the grid builder's warning of a remaining channel on M7
+for VSS, four times). C keeps the core's M7 straps whole and draws the extra ones in the
+core grid, cut back to the bands after the grid is built. Its placement came out worse in
+the hub: the routed top misses setup by 67.7 ps at 159 ends, on paths from the hub into
+the bank stations (g_bank[4].u_station.req_addr_q[10]) and in the hub's return muxes, and
+the routed repair could not raise the worst of them. The overflow rose in the hub, not over
+the banks, where the extra straps stand, so it follows from the changed placement and not
+from the straps' tracks; one placement per grid was tried. On C sign-off reads 11.6 mV
+(1.65%) on VDD, which passes, and 14.6 mV (2.08%) on VSS, no longer at a bank but at a bank
+station's flop in the spine beside bank 4 (g_bank[4].u_station.rsp_data_q[181] at 122.0,
+105.3 um), 0.6 mV over (top_ir8). The grid stays as released, and C waits for a placement
+that holds the hub and for the VSS path of the spine's cells.
+
+Run 12: a buffer at each bank input under the hold margin
+----------------------------------------------------------
+
+On run 11 the routed repair ended its rounds for too little gain with bank input pins
+under the 18 ps hold margin, and sign-off read the worst of them, bank 7's request address
+bit 24, at -0.6 ps where the flow read +13.4 ps. The ECO stage now gives every bank input
+pin that stays under the hold margin after the repair, with over 100 ps of setup slack, a
+BUFx2 in front of it and routes the changed nets again (commit cd173a4). On the routed top
+of run 11 that is 96 pins.
+
+=============================== ================= ============== ==============
+top                             flow ECO setup /  sign-off setup sign-off hold
+                                hold (ps)         at SS          at FF
+=============================== ================= ============== ==============
+run 11 (release 1.0)            +17.5 / +4.7      +11.4 ps       -0.6 ps (1 end)
+run 12, 96 pin buffers          +17.5 / +4.7      +11.4 ps       +2.3 ps
+=============================== ================= ============== ==============
+
+Run 12 (`signoff run --only slack,electrical,clocks -j 2`, top_iter8) passes every slack
+item in both modes at the three corners (setup +11.4 ps at SS, hold +2.3 ps at FF), and
+electrical; the two pending hold rows are removed, since nothing fails under them. The buffers add 96 cells (76,293), leave the
+overflow at 3,333 tracks and the router at 0 violations. The flow's own worst hold (+4.7 ps)
+lies elsewhere, at the APB registers' scan paths, which sign-off passes. A CI run of the
+commit in a clean clone passed in 18 minutes and repeated the ECO exactly (96 pins, +17.5
+and +4.7 ps). Flat timing of run 12 (`make flat-timing FLAT_TOP_SIGNOFF=build/signoff/top_iter8`) passes
+in both modes at both corners: setup +11.0 ps at the slow corner and hold +2.2 ps at the
+fast one, top to bank +3.0 ps where run 11 read -0.9 ps. The flat rows of the pending list
+are removed. The whole sign-off run was not repeated on run 12; its grid, and with it the
+static drop, is that of run 11.

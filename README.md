@@ -17,25 +17,31 @@ above M5 left out: the eight bank placements (north row R0, south row MX) around
 spine, the crossbar hub between bank columns 1 and 2 with the SM stations above and below
 it, and the east region at the right.
 
-**Release 1.0, not signed off at the top.** Release 1.0 is commit 467f324. Its release run
-is one `make signoff` from a clean checkout of it, with `signoff run --release` at the bank,
-recorded in runs/ once it ends. The bank is signed off: its whole sign-off run gives
-SIGNOFF PASS on the layout that the flow builds. The top goes out from its best routed
-database (run 11), routed with no router violation; sign-off's electrical and clock checks
-and setup pass on it. Open at the top, each with its best figure and cause in
-signoff/pending:
+**Release 1.0, not signed off at the top.** Release 1.0 is commit 467f324, and its release
+run was one `make signoff` in a clean clone of it (runs/release-1.0.rst). The bank gives
+SIGNOFF PASS in its whole run and under the release bars. The top goes out from its best
+routed database (run 11), routed with no router violation, and gives SIGNOFF OPEN: 26 checks
+pass, among them DRC, LVS, electrical, clocks and setup, and two stay open in the release:
 
 - hold misses by 0.6 ps at one bank input pin (u_bank7/req_addr[24]): the routed ECO's hold
   rounds end for too little gain short of their margin;
-- static IR drop 22.1 mV on VDD and 20.0 mV on VSS at the banks, against sign-off's 14 mV:
-  each bank's current converges on the one narrow M6 strap across its middle;
-- flat timing misses hold by 0.9 ps at the same bank input pins;
-- global-route overflow at both levels (1,014 and 3,333 derated tracks), routes forced past
-  the check, and the bank's utilization (69.8% against 63%, hold buffers for inputs with 0 ps
-  minimum delay).
+- the static IR drop is 22.1 mV on VDD and 20.0 mV on VSS at the banks, against sign-off's
+  14 mV: each bank's current converges on the one narrow M6 strap across its middle. This
+  item stays open on main, with its figure and cause in signoff/pending.
 
-runs/top-closure.rst records the closure runs. The pin order is issued to the SM, L2 and
-clock owners for agreement and is not yet accepted.
+The own checks fail only on listed misses: the bank's utilization (68.9% against 63%, hold
+buffers for inputs with 0 ps minimum delay), the drop's split, and global-route overflow at
+both levels (1,014 and 3,333 derated tracks, routes forced past the check). Flat timing
+missed by 9.8 and 11.4 ps in the release run, and passes setup on the same layout since the
+ports are timed from the registers that the top's sign-off measured (commit dabd79b),
+leaving the same bank 7 pins at -0.9 ps.
+
+Since the release, the top's ECO stage puts a buffer in front of each bank input pin that
+stays under the hold margin (top run 12, commit cd173a4). Sign-off of run 12 passes every
+slack item (setup +11.4 ps, hold +2.3 ps) and electrical, and flat timing across both levels
+passes in both modes at both corners, so the top's timing is closed and only its static
+drop stays open; the whole sign-off run has not been repeated on run 12. runs/top-closure.rst records the closure runs. The pin order is issued to the SM,
+L2 and clock owners for agreement and is not yet accepted.
 
 ## Targets and results
 
@@ -44,14 +50,14 @@ clock owners for agreement and is not yet accepted.
 | lines per cycle, texture walk | at least 3.2 | 3.542 | bench `workload`, `signoff run --only lock,design,bench`, commit efecec6; repeated in the bank's whole sign-off, commit a78b36e |
 | largest hit latency | at most 14 cycles | 11 | same runs |
 | bench, mutants | every run passes; 85% of mutants | 16 of 16 runs; mutants pass, bank 28 of 30 and top 30 of 30 caught | same run and `--only mutants` at both levels, commit efecec6 (runs/mutants.rst) |
-| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.1 ps, hold +7.1 ps at sign-off (SIGNOFF PASS); +6.1 ps and +11.1 ps in the flow | whole sign-off with `--record`, flow of commit a78b36e |
-| core clock, top | as above | setup met, hold -0.6 ps at 1 of 29,960 endpoints at sign-off; flow +17.5 ps and +4.7 ps | top run 11, `--only slack,electrical,clocks` (top_iter6), commit fa25a8e |
-| flat timing | closes across both levels | setup met (+11.0 ps), hold -0.9 ps at 4 bank 7 input pins (run 11) | `make flat-timing` on top_iter6, ports timed from the top sign-off's registers (flow of commit fa25a8e, flat timing of this commit) |
-| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 1,014 (bank) and 3,333 (top) tracks, listed | ECO stages, commits a78b36e and fa25a8e |
-| partition utilization | 63% within 4 points | 69.8% routed, listed | bank ECO stage and sign-off, commit a78b36e |
-| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.78 mV; top 22.1 mV (VDD) and 20.0 mV (VSS) at the banks, 11.1 mV at the top's own cells, listed | bank whole sign-off, commit a78b36e; top `--only power,ir` (top_ir6c), run 11, commit fa25a8e |
-| electrical, top | within Liberty limits | met: slew, load and port buffers | top_iter4 and top_iter6, commits 687457e and fa25a8e |
-| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels | CI trial of commit fa25a8e (runs/ci-trial.rst) |
+| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.1 ps, hold +7.1 ps at sign-off (SIGNOFF PASS, release bars pass); +6.1 ps and +11.1 ps in the flow | release run of release 1.0, commit 467f324 (runs/release-1.0.rst) |
+| core clock, top | as above | release 1.0: setup +11.4 ps, hold -0.6 ps at 1 of 29,960 endpoints (SIGNOFF OPEN); run 12: setup +11.4 ps, hold +2.3 ps; flow +17.5 ps and +4.7 ps | release run, commit 467f324; run 12 `--only slack,electrical,clocks` (top_iter8), commit cd173a4 |
+| flat timing | closes across both levels | met in both modes at both corners on run 12 (setup +11.0 ps, hold +2.2 ps); release 1.0 with its script: setup -9.8 ps, hold -11.4 ps at port paths | `make flat-timing` on top_iter8, commit cd173a4; release run, commit 467f324 |
+| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 1,014 (bank) and 3,333 (top) tracks, listed | ECO stages of the release run, commit 467f324 |
+| partition utilization | 63% within 4 points | 68.9% routed, listed | release run, commit 467f324 |
+| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.77 mV; top 22.1 mV (VDD) and 20.0 mV (VSS) at the banks, listed; a trial grid read 11.6 mV (VDD) and 14.6 mV (VSS), not kept for its placement (runs/top-closure.rst) | release run, commit 467f324 |
+| electrical, top | within Liberty limits | met: slew, load, fanout and port buffers | release run, commit 467f324 |
+| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels, with their planted faults | release run, commit 467f324 |
 
 ## Hand-off
 
@@ -84,9 +90,9 @@ equivalence of each level's last netlist, the scan shift through every
 chain and the four-state reset runs. It took 20 minutes on 15 cores in a clean clone of commit fa25a8e (runs.csv, ci-trial-7).
 
 `make` alone rebuilds every layout result and picture from the committed
-files into build/. `make signoff` rebuilds both levels and runs the
+files into build/. `make -k signoff` rebuilds both levels and runs the
 sign-off command on each, then the own checks of what the command does not
-measure: flat timing across both levels (`make flat-timing`), the targets of
+measure (without `-k`, make stops at the first own check that fails, even on a listed miss): flat timing across both levels (`make flat-timing`), the targets of
 the routed layouts (`make check-targets-bank check-targets-top` and their
 planted faults), the scan shift, the reset runs and the equivalence checks.
 The thread count is 8 (`THREADS`); the layout's results depend on it.
