@@ -338,33 +338,32 @@ hand-off                         every SPEF holds every routed signal net of its
                                  (four R0, four MX)
 ================================ ================================================ ==============================
 
-The bank's whole run whose power the top's IR run counts ended FAIL on its
-record check alone. That check compared the run's figures with those
-recorded for the bank's earlier layout (3,791.9 um2 of cells against
-3,987.8 um2), and every other check of that run passed. The top's runs also
-flag the pending rows of setup, minimum period and electrical, under which
-nothing fails any more.
-
-The top is not signed off. These items stay open:
+The release run of release 1.0 (runs/release-1.0.rst) repeated these layouts exactly and
+ran every check on them. The bank gives SIGNOFF PASS in its whole run and under the release
+bars. The top gives SIGNOFF OPEN with 26 checks passing, DRC, LVS, the bench and the
+gate-level runs among them, and these items open:
 
 - Hold misses by 0.6 ps at one bank input, from
   ``g_bank[7].u_station.req_addr_q[24]`` to ``u_bank7/req_addr[24]``. The
-  routed ECO's rounds ended for too little gain short of their margin.
+  routed ECO's rounds ended for too little gain short of their margin. Top
+  run 12, after the release, buffers the bank inputs left under the hold
+  margin and passes sign-off's slack (setup +11.4 ps, hold +2.3 ps) and
+  flat timing. Its views differ from the release's by those 96 buffers.
 - The static drop at the banks exceeds the top grid's share on both rails,
   and the top's own cells exceed it on VSS (Supplies and layers).
-- Flat timing misses on the top's own paths, where the top's sign-off with
-  the bank's views passes setup. The difference has not been traced.
-- Global routing overflows at both levels, and the routes are forced past
-  the overflow check.
-- The bank's utilization is 69.8% against 63% within 4 points, because of
-  hold buffers on inputs with a 0 ps minimum delay.
+
+The project's own checks fail only on listed misses. Global routing overflows at both
+levels, and the routes are forced past the overflow check. The bank's utilization is 68.9%
+against 63% within 4 points, because of hold buffers on inputs with a 0 ps minimum delay.
+Flat timing with the release's script placed the port budgets at the mean over every
+register, banks included, and missed on port paths. Timed from the top's own registers, as
+the top's sign-off and these notes count the ports, run 11 passes setup and run 12 passes
+both setup and hold.
 
 What was not checked:
 
-- DRC, LVS, the bench and the gate-level runs by sign-off on top run 11,
-  which ran only the slack, electrical, clock, power and IR checks (the
-  top's last whole sign-off run was on an earlier layout, commit 649ae4a)
-- the release run of release 1.0, which no figure here comes from
+- a whole sign-off run of top run 12, which ran only the slack, electrical
+  and clock checks and flat timing
 - the block in MX, MY or R180, or twelve blocks together on a chip
 - LVS of the hand-off's netlist with supplies against its GDS, and the
   top's GDS beyond its eight references to the bank
