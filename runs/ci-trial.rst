@@ -44,7 +44,7 @@ early runs and the assertions' reset wait.
   tracks. Both equivalence checks ended EQUIVALENT, the scan shift passed through every
   chain, and each planted fault of the reset, floorplan and scan checks was caught.
 
-* The ECO commit of run 12 (the bank input pins' hold buffers), on top of the records of
-  release 1.0: ``bash .ci/run`` in a fresh clone with an empty HOME (``env -i``) passed in
-  18 minutes beside two sign-off runs. The routed top repeated run 12 exactly (96 pin
+* Commit cd173a4, the ECO of run 12 (the bank input pins' hold buffers): ``bash .ci/run``
+  in a fresh clone of the same tree with an empty HOME (``env -i``) passed in 18 minutes
+  beside two sign-off runs. The routed top repeated run 12 exactly (96 pin
   buffers, +17.5 ps, +4.7 ps, 3,333 tracks), and the bank its recorded run.

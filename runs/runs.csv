@@ -53,3 +53,4 @@ release-1.0,texture_cache,467f324,signoff,11.4,0.0,-0.6,3333,0,11501.8,51.9,rele
 top-closure-12,texture_cache,cd173a4,eco,17.5,0.0,4.7,3333,0,11984.7,51.9,top-closure.rst,96 BUFx2 at the bank input pins under the hold margin after the routed repair; sign-off setup +11.4 ps and hold +2.3 ps (top_iter8)
 grid-trial-B,texture_cache,467f324,eco,14.7,0.0,4.3,8455,0,,52.0,top-closure.rst,flow of release 1.0 with M7 every 1.8 um over the banks' middle bands drawn in the banks' own grids (not kept); VDD drop 11.3 mV but VSS 32.8 mV in the pin strips left without M7 straps
 grid-trial-C,texture_cache,9cb71a6,eco,-67.7,-1302.5,4.5,4625,0,,52.0,top-closure.rst,with runs/trials/bank-band-m7.patch and the pin buffers: the extra M7 drawn by the core grid and cut to the bands; drop 11.6 mV VDD and 14.6 mV VSS (top_ir8); placement missed setup in the hub; not kept
+ci-trial-8,all,cd173a4,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 18 min; the routed top repeated run 12 exactly (96 pin buffers / +17.5 ps / +4.7 ps)
