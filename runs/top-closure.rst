@@ -426,8 +426,15 @@ run 12, 96 pin buffers          +17.5 / +4.7      +11.4 ps       +2.3 ps
 =============================== ================= ============== ==============
 
 Run 12 (`signoff run --only slack,electrical,clocks -j 2`, top_iter8) passes every slack
-item in both modes at the three corners (setup +11.4 ps at SS, hold +2.3 ps at FF), and
-electrical; the two pending hold rows are removed, since nothing fails under them. The buffers add 96 cells (76,293), leave the
+item in both modes at the three corners (setup +11.4 ps at SS, hold +2.3 ps at FF),
+electrical (13 of 13) and clocks (16 of 16). Its verdict was SIGNOFF FAIL only because the
+two pending hold rows then still stood with nothing failing under them; they are removed::
+
+    FAIL  slack        36 of 38 items passed, 2181 s
+          fail pending/hold/func/FF: nothing fails under the pending row
+               texture_cache:slack:hold/func/FF: remove the row
+    PASS  clocks       16 of 16 items passed, 3354 s
+    figures: period_ns=0.69 setup_slack_ns=0.011401 hold_slack_ns=0.002267 The buffers add 96 cells (76,293), leave the
 overflow at 3,333 tracks and the router at 0 violations. The flow's own worst hold (+4.7 ps)
 lies elsewhere, at the APB registers' scan paths, which sign-off passes. A CI run of the
 commit in a clean clone passed in 18 minutes and repeated the ECO exactly (96 pins, +17.5
