@@ -38,7 +38,7 @@ leaving the same bank 7 pins at -0.9 ps.
 
 Since the release, the top's ECO stage puts a buffer in front of each bank input pin that
 stays under the hold margin (top run 12, commit cd173a4). Sign-off of run 12 passes every
-slack item (setup +11.4 ps, hold +2.3 ps) and electrical, and flat timing across both levels
+slack item (setup +11.4 ps, hold +2.3 ps), electrical and clocks, and flat timing across both levels
 passes in both modes at both corners, so the top's timing is closed and only its static
 drop stays open; the whole sign-off run has not been repeated on run 12. runs/top-closure.rst records the closure runs. The pin order is issued to the SM,
 L2 and clock owners for agreement and is not yet accepted.
