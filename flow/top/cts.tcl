@@ -19,6 +19,16 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# POWER GRID
+# The floorplan's grid is ripped up and built again complete, with the straps over the
+# banks' middles and along the spine's south edge that placement is not to see
+# (flow/top/pdn.tcl).
+source flow/top/pdn.tcl
+set_voltage_domain -name CORE -power VDD -ground VSS
+pdngen -ripup
+pdngen -reset
+top_power_grid 1
+
 # The unit regions served global placement only. Held any longer, they keep clock and
 # repair buffers out of the hub and the stations, and the tree builder's buffers for the
 # hub's 6,000 registers were stacked on the hub's edges, up to 120 um from their sinks.

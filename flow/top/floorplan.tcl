@@ -141,6 +141,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # POWER GRID AND PINS
 source flow/top/pdn.tcl
+top_power_grid 0
 source flow/top/pins.tcl
 
 # SCAN FLOPS

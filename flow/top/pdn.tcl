@@ -1,55 +1,192 @@
-# SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+# TOP POWER GRID
+# top_power_grid builds the grid. The floorplan builds it without the straps that complete
+# it over the banks' middles and along the spine's south edge (complete 0); the clock-tree stage
+# rips that grid up and builds the complete one on the placed design (complete 1). The
+# extra straps stand over the banks and at the spine's south edge, where the placer would read
+# them as routing blockage: with them in the floorplan (trial C in the closure record) the
+# hub was placed differently and its paths into the bank stations missed setup by 67.7 ps
+# after routing. Built after placement, they leave the placement as it was.
 
-# CORE GRID
-# M9 carries one VDD and one VSS strap under every column of the 50 um bump grid,
-# 8 um apart, so a bump of either net lands on its own strap. M8 ties them across.
-# M6 and M7 are shared with the signal buses and stay sparse.
-set bump_pitch 50.0
-set bump_offset 25.0
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 1.35
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
-# M8 carries no signals, so its straps are as wide as the layer allows (2.0 um) and a pair
-# stands every 6.25 um: sign-off feeds each M9 strap along its length, and on the built grid
-# (1.6 um pairs every 25 um) the largest currents of the top's own cells ran along M8
-# between the M9 straps, 50 um apart.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch [expr {$bump_pitch / 8}] \
-    -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch \
-    -offset [expr {$bump_offset - 4.8}]
-
-# Cut pitches keep the stacked vias apart as the rule deck wants on V6 and V8.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# BANK GRID
-# A bank has its straps and supply pins on M5, and the top's M6 straps join them from above.
-# Sign-off draws a bank's current at the middle of each of its M5 strap pins (49.95 um from
-# the bank's south edge in its own view), where the core grid's nearest M6 strap of the
-# same net passed 2.7 um away: over that much of a 0.12 um M5 strap (5.15 ohm/um) each
-# strap's 1.4 mA dropped 19.7 mV. Each bank therefore gets a pair of M6 straps, VSS below
-# VDD, their centres 0.25 um either side of that middle, in the middle's place for its
-# orientation (north row R0; south row MX, which mirrors the middle to 49.42 um). The
-# offsets are the VSS strap's centre above the bank's south edge.
-foreach {orient offset} {R0 49.693 MX 49.167} {
-    set grid bank_$orient
-    define_pdn_grid -name $grid -macro -cells texture_bank -voltage_domains CORE \
-        -orient $orient -halo 1.08
-    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.212 -pitch 99.0 \
-        -offset $offset -number_of_straps 1 -starts_with GROUND
-    add_pdn_connect -grid $grid -layers {M5 M6}
-    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+# Supply pins of every instance, and the core's domain.
+proc top_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
 }
 
-pdngen
+proc top_power_grid {complete} {
+    set block [ord::get_db_block]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "texture_bank"} { lappend banks $inst }
+    }
+    if {[llength $banks] != 8} { error "pdn: expected 8 banks, found [llength $banks]" }
+    set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+    set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+    top_supplies
+
+    # CORE GRID
+    # M9 carries one VDD and one VSS strap under every column of the 50 um bump grid,
+    # 8 um apart, so a bump of either net lands on its own strap. M8 ties them across.
+    # M6 and M7 are shared with the signal buses and stay sparse.
+    set bump_pitch 50.0
+    set bump_offset 25.0
+    define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 1.35
+    if {$complete} {
+        # M7 is drawn every 3.6 um for each net here, and all but every third strap of a
+        # net is cut back to the banks' middle bands after pdngen (below).
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 3.6 -offset 1.8
+    } else {
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+    }
+    # M8 carries no signals, so its straps are as wide as the layer allows (2.0 um) and a
+    # pair stands every 6.25 um: sign-off feeds each M9 strap along its length, and on the
+    # built grid (1.6 um pairs every 25 um) the largest currents of the top's own cells ran
+    # along M8 between the M9 straps, 50 um apart.
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch [expr {$bump_pitch / 8}] \
+        -offset 1.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch \
+        -offset [expr {$bump_offset - 4.8}]
+
+    # SPINE'S SOUTH EDGE
+    # The M6 straps repeat every 10.8 um for each net, and at the spine's south edge the VSS
+    # strap (104.49 um) falls into the south bank row's halo and is cut there. The cells
+    # along that edge then reached VSS on M6 only 7 to 11 um away, along the 0.12 um M5
+    # straps (5.15 ohm/um), and on the release grid they were the top's worst (16.4 mV at
+    # the south edge beside bank 7, top_ir6c; 14.6 mV beside bank 4 on trial C). That strap
+    # is drawn again two rows further north, clear of the halo. At the north edge the VDD
+    # strap (142.29 um) stays clear of the halo (142.56 um).
+    if {$complete} {
+        set south_edge 0
+        foreach inst $banks {
+            if {[$inst getOrient] eq "MX"} {
+                set south_edge [expr {max($south_edge, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+            }
+        }
+        set halo 1.08
+        set vss_first [expr {1.35 + 5.4}]
+        set cut [expr {$vss_first + 10.8 * floor(($south_edge + $halo - $core_y - $vss_first + 0.144) / 10.8)}]
+        add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 \
+            -offset [expr {$cut + 0.54}] -nets VSS
+        puts [format "pdn: VSS strap at the spine's south edge, %.3f um" [expr {$core_y + $cut + 0.54}]]
+    }
+
+    # Cut pitches keep the stacked vias apart as the rule deck wants on V6 and V8.
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # BANK GRID
+    # A bank has its straps and supply pins on M5, and the top's M6 straps join them from
+    # above. Sign-off draws a bank's current at the middle of each of its M5 strap pins
+    # (49.95 um from the bank's south edge in its own view; the south row's MX mirrors it to
+    # 49.42 um), where the core grid's nearest M6 strap of the same net passed 2.7 um away:
+    # over that much of a 0.12 um M5 strap (5.15 ohm/um) each strap's 1.4 mA dropped
+    # 19.7 mV. Each bank therefore gets a pair of M6 straps across that middle, VSS below
+    # VDD. The floorplan's pair is 0.288 um wide, the centres 0.25 um either side of the
+    # middle; the complete grid's is 0.416 um wide with the wide-metal spacing of 0.072 um,
+    # the centres 0.244 um from the middle. The offsets are the VSS strap's centre above the
+    # bank's south edge.
+    if {$complete} {
+        set width 0.416
+        set spacing 0.072
+        set offsets {R0 49.699 MX 49.173}
+    } else {
+        set width 0.288
+        set spacing 0.212
+        set offsets {R0 49.693 MX 49.167}
+    }
+    foreach {orient offset} $offsets {
+        set grid bank_$orient
+        define_pdn_grid -name $grid -macro -cells texture_bank -voltage_domains CORE \
+            -orient $orient -halo 1.08
+        add_pdn_stripe -grid $grid -layer M6 -width $width -spacing $spacing -pitch 99.0 \
+            -offset $offset -number_of_straps 1 -starts_with GROUND
+        add_pdn_connect -grid $grid -layers {M5 M6}
+        add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    }
+
+    pdngen
+
+    if {$complete} { cut_to_bands $banks $offsets [expr {$core_x + 5.4}] }
+}
+
+# M7 BETWEEN THE CORE'S STRAPS
+# On top run 11, with M7 every 10.8 um for each net, the banks' current ran along the one
+# M6 strap across each bank's middle to the nearest M7 strap and dropped about 10 mV there,
+# and the M7 run up to M8 about 5 mV more. Only the band across a bank's middle carries that
+# current, so the straps between the core's every third one are kept only within 12.5 um of
+# each bank's middle, which reaches four M8 straps of each net. Elsewhere they are removed
+# with their vias, and M7 stays free for signals as before.
+proc cut_to_bands {banks offsets first_strap} {
+    set block [ord::get_db_block]
+    set band 12.5
+    set pitch [ord::microns_to_dbu 10.8]
+    set origin [ord::microns_to_dbu $first_strap]
+    set tolerance [ord::microns_to_dbu 0.01]
+    set kept {}
+    foreach inst $banks {
+        set box [$inst getBBox]
+        set middle [expr {[ord::dbu_to_microns [$box yMin]] + [dict get $offsets [$inst getOrient]] + 0.244}]
+        lappend kept [list [$box xMin] [$box xMax] \
+            [ord::microns_to_dbu [expr {$middle - $band}]] [ord::microns_to_dbu [expr {$middle + $band}]]]
+    }
+    set removed_vias 0
+    set cut_straps 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set phase [expr {($x - $origin) % ($pitch / 2)}]
+                set core_strap [expr {$phase < $tolerance || $phase > $pitch / 2 - $tolerance}]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    if {$via eq "NULL"} continue
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    if {"M7" ni $layers || $core_strap} continue
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set inside 0
+                    foreach area $kept {
+                        lassign $area x_low x_high y_low y_high
+                        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { set inside 1 }
+                    }
+                    if {!$inside} {
+                        odb::dbSBox_destroy $box
+                        incr removed_vias
+                    }
+                    continue
+                }
+                if {[[$box getTechLayer] getName] ne "M7" || $core_strap} continue
+                set pieces {}
+                foreach area $kept {
+                    lassign $area x_low x_high y_low y_high
+                    if {$x < $x_low || $x > $x_high} continue
+                    set low [expr {max([$box yMin], $y_low)}]
+                    set high [expr {min([$box yMax], $y_high)}]
+                    if {$low < $high} { lappend pieces [list $low $high] }
+                }
+                set layer [$box getTechLayer]
+                set shape [$box getWireShapeType]
+                set x_low [$box xMin]
+                set x_high [$box xMax]
+                odb::dbSBox_destroy $box
+                foreach piece $pieces {
+                    odb::dbSBox_create $swire $layer $x_low [lindex $piece 0] $x_high [lindex $piece 1] $shape
+                }
+                incr cut_straps
+            }
+        }
+    }
+    if {!$cut_straps} { error "pdn: no M7 strap between the core's was cut to the bands" }
+    puts "pdn: $cut_straps M7 straps between the core's cut to the banks' middle bands, $removed_vias vias removed"
+}
