@@ -9,6 +9,7 @@ SCAN_TOP_NETLIST := build/texture_cache/eco/texture_cache.v
 include tests/scan/scan.mk
 include tests/reset/reset.mk
 include tests/targets/targets.mk
+include tests/fill_gate/fill_gate.mk
 
 SIGNOFF := signoff
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -23,7 +24,7 @@ BANK_CHECK := --level bank --lef $(CELL_LEFS) \
 ci: test-model test-decode function-bank function-top flow-bank stage-bank early-bank \
     check-floorplan-bank check-floorplan-faults ci-equiv-bank equiv-bank-fault \
     flow-top stage-top early-top check-floorplan-top ci-equiv-top \
-    reset-x reset-x-fault reset-x-bank reset-x-bank-fault scan-shift
+    reset-x reset-x-fault reset-x-bank reset-x-bank-fault scan-shift fill-gate-proof fill-gate-fault
 
 # MODELS AND UNIT CHECKS
 test-model:
