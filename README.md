@@ -87,7 +87,9 @@ through detailed routing (both ECO stages and both GDS files included),
 `signoff run --early` on each placed level, the stage figures against
 signoff/pending, the floorplan and scan check with its planted faults, the
 equivalence of each level's last netlist, the scan shift through every
-chain and the four-state reset runs. It took 18 minutes on 15 cores in a clean clone of commit cd173a4 (runs.csv, ci-trial-8).
+chain, the four-state reset runs, and the proofs that the bank's fill
+registers hold through both line writes in the cache (tests/fill_gate), each
+with its planted fault. It took 18 minutes on 15 cores in a clean clone of commit cd173a4 (runs.csv, ci-trial-8).
 
 `make` alone rebuilds every layout result and picture from the committed
 files into build/. `make -k signoff` rebuilds both levels and runs the
