@@ -132,7 +132,7 @@ if {[file exists $hook]} {
 }
 
 # HOLD AT THE HARDENED BLOCKS' PINS
-# Where the level names a hardened block, every input pin of it that stays under the hold
+# Where the level names a hardened block, every input pin of it that stays under the pin
 # margin after the repair, with setup to spare, gets one buffer in front of it. Sign-off read
 # such pins up to 14 ps worse than the flow's extraction (run 11: +13.4 against -0.6 ps at
 # u_bank7/req_addr[24]), and the routed repair's rounds ended there for too little gain.
@@ -147,10 +147,10 @@ if {[info exists pin_hold_master]} {
             set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             set hold [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
             set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
-            if {$hold < $hold_margin && $setup > $pin_hold_setup} { lappend weak_pins $pin }
+            if {$hold < $pin_hold_margin && $setup > $pin_hold_setup} { lappend weak_pins $pin }
         }
     }
-    puts "eco: [llength $weak_pins] $pin_hold_master input pins under the hold margin get a buffer"
+    puts "eco: [llength $weak_pins] $pin_hold_master input pins under the pin margin get a buffer"
     if {[llength $weak_pins]} {
         set cells_before_pins [cell_snapshot $block]
         set pins_before [net_pins $block]

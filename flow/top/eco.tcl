@@ -23,11 +23,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set setup_margin 20
 set hold_margin 18
 
-# Bank input pins still under the hold margin after the repair get a buffer each, where
-# their setup slack is over 100 ps.
+# Bank input pins under 26 ps of hold after the repair get a buffer each, where their setup
+# slack is over 60 ps. Sign-off read those pins up to 20.3 ps worse than the flow on run 13
+# (u_bank2/req_addr[16], +18.4 against -1.9 ps), past the repair's margin.
 set pin_hold_master texture_bank
 set pin_hold_buffer BUFx2_ASAP7_75t_L
-set pin_hold_setup 100
+set pin_hold_margin 26
+set pin_hold_setup 60
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
 source flow/eco.tcl

@@ -1,8 +1,8 @@
 # TOP POWER GRID
 # top_power_grid builds the grid. The floorplan builds it without the straps that complete
-# it over the banks' middles and along the spine's south edge (complete 0); the clock-tree stage
+# it over the banks' middles and along the spine's south edge and the east edge (complete 0); the clock-tree stage
 # rips that grid up and builds the complete one on the placed design (complete 1). The
-# extra straps stand over the banks and at the spine's south edge, where the placer would read
+# extra straps stand over the banks and at the core's edges, where the placer would read
 # them as routing blockage: with them in the floorplan (trial C in the closure record) the
 # hub was placed differently and its paths into the bank stations missed setup by 67.7 ps
 # after routing. Built after placement, they leave the placement as it was.
@@ -75,6 +75,19 @@ proc top_power_grid {complete} {
         add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 \
             -offset [expr {$cut + 0.54}] -nets VSS
         puts [format "pdn: VSS strap at the spine's south edge, %.3f um" [expr {$core_y + $cut + 0.54}]]
+    }
+
+    # EAST EDGE
+    # The M5 straps repeat every 10.8 um for each net from the core's west edge, so the last
+    # VSS strap ends 7.0 um short of the east edge (980.64 um) while VDD has one at 986.04 um.
+    # The L2 port's cells along that edge then reached VSS over their rails, and on run 13
+    # a clock buffer there was the top's worst (12.7 mV on VSS). A VSS strap is added there,
+    # half a row height inside the core's edge.
+    if {$complete} {
+        set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -number_of_straps 1 \
+            -offset [expr {$core_east - 0.72 - $core_x}] -nets VSS
+        puts [format "pdn: VSS strap at the east edge, %.3f um" [expr {$core_east - 0.72}]]
     }
 
     # Cut pitches keep the stacked vias apart as the rule deck wants on V6 and V8.

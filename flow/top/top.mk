@@ -51,7 +51,7 @@ TOP_CLOCK := $(BANK_LATENCY) flow/platform.tcl flow/bank/clock_report.tcl flow/t
 cts-top: $(TOP)/cts/cts.odb
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/place.odb $(BANK_LATENCY) FORCE
-	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) $(BANK_LIB:_slow.lib=_fast.lib) $(TOP_CLOCK) flow/top/cts.tcl $(wildcard tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl),$(ROUTER) $(CTS_ARGS))
+	@$(call stamp,$< $(TOP_SDC) $(BANK_LIB) $(BANK_LIB:_slow.lib=_fast.lib) $(TOP_CLOCK) flow/top/cts.tcl flow/top/pdn.tcl $(wildcard tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl),$(ROUTER) $(CTS_ARGS))
 
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha
 	$(call layout_stage,flow/top/cts.tcl,$(@D)/cts.log)
