@@ -42,3 +42,45 @@ The overflow counts tracks over the derated (75%) capacity; no gcell edge
 has more wires than physical tracks, yet the route's entry condition still
 fails and the route runs on request. The taller bank widens the top's
 strip, which has to be placed again.
+
+Decoder halves kept apart (trials after release 1.0)
+----------------------------------------------------
+
+The bank of release 1.0 still ends its routed ECO with 1,014 tracks of overflow, where the
+crossing bundle leaves the band under the inner data macros. Synthesis flattens the design
+and shares the palette logic of the two decoder halves, so about 330 of its nets run to both
+pin channels. Synthesis was told to keep ``bc_decode_half`` as a module of its own, so that
+each half builds its own palette, and the channel guides of the placement were made to find
+the kept module's cells. The flow's part of the change is in
+runs/trials/bank-decoder-halves.patch and the synthesis script's in tools/trials.
+
+============================ ========= ========== ========= ========== ============ ==========
+bank                         outline   synth.     GR        ECO setup  ECO          utilization
+                             width     cells      overflow  / hold     overflow     placed /
+                             (um)                 (tracks)  (ps)       (tracks)     ECO (%)
+============================ ========= ========== ========= ========== ============ ==========
+release 1.0                  143.424   20,926     1,422     +6.1/+11.1 1,014        66.2 / 69.8
+halves kept, outline at 63%  152.064   25,821     3         -          -            65.9 / -
+halves kept in place,        151.200   25,495     5         +18.5/+12.7 8           66.1 / 71.1
+outline at 63%
+halves kept, outline frozen  143.424   25,812     13        +15.9/+12.5 13          69.9 / 73.8
+============================ ========= ========== ========= ========== ============ ==========
+
+Keeping the halves apart removes nearly all of the overflow and gives the bank 10 to 12 ps
+more setup slack after the ECO, but synthesis then builds the palette twice: the cells'
+area grows from 2,727 to 3,243 um2 (19%). At 63% of the synthesized area the outline
+becomes 8.6 um wider, which moves the top's bank columns towards the SM1 and SM2 pin
+groups. In the frozen outline the placed utilization is 69.0% in the floorplan check,
+outside its 63% within 4 points, and CI runs that check, so the change is not in the flow.
+
+The bank in the frozen outline was taken through the whole sign-off (``signoff run
+signoff/texture_bank.toml --record`` on commit ee3423f with the patch): SIGNOFF PASS
+with 26 checks, setup +21.5 ps, hold +12.2 ps, 56.11 mW, 25,812 synthesized cells, the
+equivalence and structure checks passing on the kept module. The top on that bank and the
+grid of run 13 reached +4.5 ps of setup and +4.7 ps of hold after its ECO (1,463 tracks of
+overflow, 80,078 cells), 10.2 ps less setup than run 13. It was not signed off.
+
+The decoder halves are therefore the cause of the bank's overflow, as the closure issue
+supposed, and their sharing is also what keeps the bank inside its outline. Both cannot be
+had in the frozen outline with the present growth from synthesis to routing (about 1,100
+um2 of hold buffers, repair buffers and the tree); that growth is the next step.

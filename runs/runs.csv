@@ -54,3 +54,9 @@ top-closure-12,texture_cache,cd173a4,eco,17.5,0.0,4.7,3333,0,11984.7,51.9,top-cl
 grid-trial-B,texture_cache,467f324,eco,14.7,0.0,4.3,8455,0,,52.0,top-closure.rst,flow of release 1.0 with M7 every 1.8 um over the banks' middle bands drawn in the banks' own grids (not kept); VDD drop 11.3 mV but VSS 32.8 mV in the pin strips left without M7 straps
 grid-trial-C,texture_cache,9cb71a6,eco,-67.7,-1302.5,4.5,4625,0,,52.0,top-closure.rst,with runs/trials/bank-band-m7.patch and the pin buffers: the extra M7 drawn by the core grid and cut to the bands; drop 11.6 mV VDD and 14.6 mV VSS (top_ir8); placement missed setup in the hub; not kept
 ci-trial-8,all,cd173a4,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 18 min; the routed top repeated run 12 exactly (96 pin buffers / +17.5 ps / +4.7 ps)
+top-closure-13,texture_cache,ee3423f,eco,14.7,0.0,4.9,1567,0,11933.6,51.9,top-closure.rst,grid completed after placement (wider middle M6 pair; M7 every 3.6 um in the banks' middle bands; VSS M6 strap at the spine's south edge); whole sign-off: drop 12.0 / 12.7 mV; hold -1.9 ps at 11 bank input pins
+top-place-trial-routability,texture_cache,ee3423f,eco,2.0,0.0,4.6,3738,0,,,top-closure.rst,run 13 with routability-driven global placement (not kept)
+top-place-trial-padding,texture_cache,ee3423f,eco,12.7,0.0,4.7,1081,0,,,top-closure.rst,run 13 with one site of padding either side of every hub cell (not kept)
+bank-halves-63,texture_bank,ee3423f,global_route,9.9,,8.0,3,,,69.9,bank-band.rst,decoder halves kept apart by synthesis; outline 152.064 um at 63% of the synthesized area (not kept)
+bank-halves-in-place,texture_bank,ee3423f,eco,18.5,0.0,12.7,8,0,,71.1,bank-band.rst,decoder halves kept in place by synthesis; outline 151.2 um (not kept)
+bank-halves-frozen,texture_bank,ee3423f,eco,15.9,0.0,12.5,13,0,,73.8,bank-band.rst,halves kept; frozen 143.424 um outline; bank sign-off PASS (setup +21.5 ps); with runs/trials/bank-decoder-halves.patch; placed utilization 69.0% fails the floorplan check (not kept)
