@@ -622,32 +622,51 @@ current under their SRAMs and for the top's own cells.
 
 *Grid in the flow.* The flow builds M8 at 2.0 um, the layer's largest
 width, in VDD and VSS pairs every 6.25 um (commit da8cc8b), beyond the
-sized grid's pairs every 12.5 um, since M8 carries no signals; M6 stays at
-0.288 um, since its wider straps would take about 5% of M6's tracks from
-the spine. Sign-off draws a bank's current at the middle of each of its
-M5 strap pins, so each bank also gets a pair of M6 straps across its middle
-(commit b80782b): before them, each strap's 1.4 mA ran 2.7 um along the
-0.12 um M5 strap from the nearest M6 strap, 19.7 mV of the 22.8 mV that
-sign-off read at bank 3. Sign-off's drop (``--only power,ir``, each bank at
-the 55.98 mW of its own run):
+sized grid's pairs every 12.5 um, since M8 carries no signals. The core's
+M6 straps stay at 0.288 um, since wider ones would take about 5% of M6's
+tracks from the spine. Sign-off draws a bank's current at the middle of
+each of its M5 strap pins, so each bank also gets a pair of M6 straps
+across its middle (commit b80782b): before them, each strap's 1.4 mA ran
+2.7 um along the 0.12 um M5 strap from the nearest M6 strap, 19.7 mV of the
+22.8 mV that sign-off read at bank 3.
+
+With that pair alone, each bank's current converged on one 0.288 um M6
+strap and ran up to 5.4 um along it to the nearest M7 strap of its net, and
+M6, M7 and M8 together took about 14 mV. The grid is therefore completed
+after placement (commit ee3423f, and the east edge's strap in run 14):
+
+- the middle pair is 0.416 um wide, 0.072 um apart;
+- M7 stands every 3.6 um for each net within 12.5 um of each bank's middle,
+  and every 10.8 um elsewhere, as before;
+- a VSS strap on M6 runs along the spine's south edge at 105.03 um, where
+  the regular one (104.49 um) falls into the south bank row's halo and the
+  edge's cells reached VSS on M6 only 7 to 11 um away over the M5 straps;
+- a VSS strap on M5 runs along the core's east edge at 986.94 um, since the
+  regular ones end at 980.64 um and the L2 port's cells along that edge
+  reached VSS over their rails.
+
+The extra straps stand over the banks and at the edges. Built in the
+floorplan, they changed the placer's congestion estimate, and its hub then
+missed setup after routing (Runs, the top's closure), so the floorplan builds
+the grid without them and the clock-tree stage builds it again complete.
+Sign-off's drop (``--only power,ir`` or the whole run, each bank at the
+55.98 mW of its own run):
 
 =================================== ============== ============== ==============
 grid                                top cells      at the banks   run
-                                    (mV, VDD)      (mV, VDD/VSS)
+                                    (mV, VDD/VSS)  (mV, VDD/VSS)
 =================================== ============== ============== ==============
-as built (M8 1.6 um every 25 um)    16.0           34.6 / 36.2    top run 5 (banks not
+as built (M8 1.6 um every 25 um)    16.0 (VDD)     34.6 / 36.2    top run 5 (banks not
                                                                   counted); whole run of
                                                                   commit 649ae4a
-M8 2.0 um every 6.25 um             12.5           22.8 / 23.7    top run 9 (top_ir4)
-and M6 pairs across bank middles    11.1           22.1 / 20.0    top run 11 (top_ir6c)
+M8 2.0 um every 6.25 um             12.5 (VDD)     22.8 / 23.7    top run 9 (top_ir4)
+and M6 pairs across bank middles    11.1 / 16.4    22.1 / 20.0    top run 11 (top_ir6c)
+completed after placement           12.0 / 12.7    10.6 / 9.7     top run 13, whole run
+and the east edge's VSS strap        11.2 / 10.3    10.6 / 9.7     top run 14, whole run
 =================================== ============== ============== ==============
 
 Sign-off gives these as shares of the typical 0.70 V; its limit for the
-top is 2% (14 mV). With the middle straps the bank's M5 straps take 3.0 mV
-instead of 19.4 mV, but the bank's current then converges on one 0.288 um
-M6 strap, and M6, M7 and M8 together take about 14 mV (Runs, the top's
-closure, Static IR drop): the middle straps need more width and more M7
-connections.
+top is 2% (14 mV).
 
 *Trial with the flow's solver.* analyze_power_grid on the placed top
 (banks at 56.1 mW, the top's own cells sharing 82.9 mW by area) gives the

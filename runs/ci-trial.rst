@@ -48,3 +48,10 @@ early runs and the assertions' reset wait.
   in a fresh clone of the same tree with an empty HOME (``env -i``) passed in 18 minutes
   beside two sign-off runs. The routed top repeated run 12 exactly (96 pin
   buffers, +17.5 ps, +4.7 ps, 3,333 tracks), and the bank its recorded run.
+
+* Commit 528b442, run 14 (the grid completed after placement, the east edge's strap and
+  the bank pins under 26 ps of hold buffered) with the fill-register proofs: ``bash
+  .ci/run`` in a fresh clone with an empty HOME (``env -i``) passed in 18 minutes beside
+  the top's whole sign-off run. The routed top repeated run 14 exactly (588 pin buffers,
+  +23.2 ps, +4.5 ps, 78,098 cells, 4,272 tracks) and the bank its recorded run. Both
+  proofs passed and both of their planted faults failed, as they must.

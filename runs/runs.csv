@@ -60,3 +60,5 @@ top-place-trial-padding,texture_cache,ee3423f,eco,12.7,0.0,4.7,1081,0,,,top-clos
 bank-halves-63,texture_bank,ee3423f,global_route,9.9,,8.0,3,,,69.9,bank-band.rst,decoder halves kept apart by synthesis; outline 152.064 um at 63% of the synthesized area (not kept)
 bank-halves-in-place,texture_bank,ee3423f,eco,18.5,0.0,12.7,8,0,,71.1,bank-band.rst,decoder halves kept in place by synthesis; outline 151.2 um (not kept)
 bank-halves-frozen,texture_bank,ee3423f,eco,15.9,0.0,12.5,13,0,,73.8,bank-band.rst,halves kept; frozen 143.424 um outline; bank sign-off PASS (setup +21.5 ps); with runs/trials/bank-decoder-halves.patch; placed utilization 69.0% fails the floorplan check (not kept)
+top-closure-14,texture_cache,7a241e2,eco,23.2,0.0,4.5,4272,0,12146.6,52.0,top-closure.rst,VSS M5 strap along the east edge; bank input pins under 26 ps of hold with over 60 ps of setup buffered (588)
+ci-trial-9,all,528b442,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 18 min; the routed top repeated run 14 exactly (588 pin buffers / +23.2 ps / +4.5 ps)

@@ -443,3 +443,111 @@ in both modes at both corners: setup +11.0 ps at the slow corner and hold +2.2 p
 fast one, top to bank +3.0 ps where run 11 read -0.9 ps. The flat rows of the pending list
 are removed. The whole sign-off run was not repeated on run 12; its grid, and with it the
 static drop, is that of run 11.
+
+Run 13: the grid completed after placement
+------------------------------------------
+
+Trial C showed that the extra straps over the banks' middles lower the banks' drop to
+about 10 mV, but that with them in the floorplan the placer put the hub elsewhere. The
+placer reads the grid's straps as routing blockage, and the straps changed its congestion
+estimate over the banks, so its hub came out different and missed setup after routing. No
+cell stands under those straps. The floorplan therefore builds the released grid, and
+the clock-tree stage rips it up and builds it complete on the placed design (flow/top/pdn.tcl,
+commit ee3423f). The placement is then that of run 12, bit for bit.
+
+The segment currents of trial C (top_ir8) showed the second cause. Its worst VSS drop,
+14.6 mV, lay at the cells along the spine's south edge. The M6 straps repeat every 10.8 um
+for each net, and the VSS strap at 104.49 um falls into the south bank row's halo, so the
+cells within 7 to 11 um of that edge reached VSS on M6 only over the 0.12 um M5 straps.
+The same edge held the top's worst VSS cell on the release grid (16.4 mV beside bank 7,
+top_ir6c). The complete grid draws that strap again at 105.03 um, clear of the halo. At
+the north edge the VDD strap (142.29 um) stays clear of the north row's halo.
+
+=============================== ========== ========== ========== ===========
+top                             GR         routed     ECO        ECO
+                                overflow   setup (ps) setup /    overflow
+                                (tracks)              hold (ps)  (tracks)
+=============================== ========== ========== ========== ===========
+run 12 (release grid)           2,982      -56.1      +17.5/+4.7 3,333
+run 13 (grid completed after    994        -22.1      +14.7/+4.9 1,567
+placement)
+=============================== ========== ========== ========== ===========
+
+The ECO of run 13 adds 1,218 cells (74,566) and buffers 99 bank input pins. The placement
+is unchanged, but the tree and its repair came out differently on the new grid (73,348
+cells after the tree's repair against 74,834, setup -18.7 ps against -43.7 ps), and the
+routed overflow fell to a third of run 12's. What remains is horizontal, in the middle of
+the hub (x 450 to 550 um, y 100 to 160 um).
+
+Two placements were tried on top of run 13 to lower that overflow, each judged after the
+routed ECO:
+
+=============================== ========== ========== ========== ========== ==========
+placement                       routed     routed     ECO setup  ECO        cells
+                                overflow   setup (ps) / hold     overflow
+                                                      (ps)
+=============================== ========== ========== ========== ========== ==========
+run 13                          994        -22.1      +14.7/+4.9 1,567      74,566
+routability-driven placement    3,540      -16.2      +2.0/+4.6  3,738      78,122
+one site of padding either      842        -9.8       +12.7/+4.7 1,081      78,182
+side of every hub cell
+=============================== ========== ========== ========== ========== ==========
+
+The routability-driven placer swelled cells across the spine and tripled the overflow. The
+padding lowered the overflow by a third but not to zero, and its remaining overflow lies
+in the same place. Neither is kept.
+
+Run 13's whole sign-off (``signoff run signoff/texture_cache.toml --record``, commit
+ee3423f) passes DRC, LVS, electrical, clocks, power and setup (+12.3 ps), and the static drop is
+within sign-off's limit on both nets: 12.0 mV on VDD in the hub (1.71%) and 12.7 mV on VSS
+(1.81%), against 22.1 and 20.0 mV on run 11. The banks read at most 10.6 mV (VDD, bank 7)
+and 9.7 mV (VSS, bank 0). Three items stay open:
+
+- hold misses by 1.9 ps at 11 bank input pins, the worst u_bank2/req_addr[16] (a station
+  register through one inverter), where the flow read +18.4 ps: the flow's margin of 18 ps
+  at those pins is 20.3 ps short of what sign-off reads there;
+- the VSS drop peaks at a clock buffer of the L2 port on the east edge (986.6, 133.4 um),
+  12.7 mV against the top grid's 12.6 mV share in the own split check. The last VSS M5
+  strap stands at 980.64 um, 7.0 um inside the core's edge, and the cells there reach VSS
+  over their rails;
+- the levels item, because the bank's sign-off folder in that build held a run without
+  ``--record``, whose record item failed.
+
+Run 14: the east edge and the bank pins
+---------------------------------------
+
+Run 14 adds a VSS strap on M5 along the core's east edge (986.94 um) to the complete grid,
+and the ECO now buffers every bank input pin under 26 ps of hold that has over 60 ps of
+setup (588 pins; 99 on run 13 under the former 18 ps and 100 ps). The clock-tree stage,
+which builds the grid, was not rerun by a change of the grid script; it now is (commit
+7a241e2).
+
+=============================== ========== ========== ========== ========== ==========
+top                             routed     routed     ECO setup  ECO        cells
+                                overflow   setup (ps) / hold     overflow
+                                                      (ps)
+=============================== ========== ========== ========== ========== ==========
+run 13                          994        -22.1      +14.7/+4.9 1,567      74,566
+run 14                          3,925      -43.1      +23.2/+4.5 4,272      78,098
+=============================== ========== ========== ========== ========== ==========
+
+The new strap changed the tree and the routes again, and the routed overflow rose from 994
+to 3,925 tracks; the ECO's pin buffers add 347 more. Both ends stay at 0 router
+violations.
+
+Run 14's whole sign-off (``signoff run signoff/texture_cache.toml --record``, commit
+7a241e2, with the bank's whole run of the same commit giving SIGNOFF PASS) passes 25
+checks, DRC, LVS, power, clocks and setup (+12.3 ps) among them. The static drop is closed:
+11.2 mV on VDD (1.60%, in the hub) and 10.3 mV on VSS (1.47%); the banks read at most
+10.6 and 9.7 mV. The own IR split and the top's targets pass (26 of 26), and the pending
+rows for the drop are removed. Two items stay open, with pending rows:
+
+- hold -0.9 ps at one station scan input (g_bank[3].u_station.rsp_data_q[67]/SI), where
+  the flow read +4.5 ps; the bank input pins now pass;
+- slew 0.418 ns against 0.32 ns at five scan-enable pins of the hub's return clock gates.
+  The functional constraints hold scan_en at 0, so the routed repair leaves its net alone.
+
+A routed ECO for both (a buffer before every register input under 8 ps of hold, and one
+repair of slew with scan_en freed) ran after the sign-off: 170 register inputs were
+buffered. It was not signed off in this session and is not in the flow. CI of commit
+528b442 passed in 18 minutes and repeated run 14 exactly (runs/ci-trial.rst).
