@@ -166,6 +166,83 @@ if {[info exists pin_hold_master]} {
     }
 }
 
+# REGISTER ENDS AND HELD NETS
+# Where the level sets end_hold_margin, every register input under it after the repair, with
+# setup to spare, gets one buffer in front of it, since the repair's rounds end for too
+# little gain. The ports in free_ports are held constant by case analysis, so the repair
+# leaves their nets alone: they are freed for one repair of slew and load on the nets that
+# they reach through logic, with every other net held.
+proc held_cone {block ports} {
+    set cone {}
+    set queue {}
+    foreach port $ports {
+        set net [[$block findBTerm $port] getNet]
+        lappend queue $net
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set name [$net getName]
+        if {[dict exists $cone $name]} continue
+        dict set cone $name $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE"} continue
+            if {[regexp {^(DFF|SDF|ICG|DLL|DHL|ASYNC)} [$master getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    return $cone
+}
+
+if {[info exists end_hold_margin] || [info exists free_ports]} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set weak_ends {}
+    if {[info exists end_hold_margin]} {
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $end_hold_margin] {
+            set pin [get_property $path endpoint]
+            if {![llength [get_pins -quiet [get_full_name $pin]]]} continue
+            if {[info exists pin_hold_master] &&
+                [get_property [get_cells -of_objects $pin] ref_name] eq $pin_hold_master} continue
+            set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+            if {$setup > $pin_hold_setup} { lappend weak_ends $pin }
+        }
+    }
+    puts "eco: [llength $weak_ends] register inputs under the end margin get a buffer"
+    set cells_before_ends [cell_snapshot $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    foreach pin $weak_ends {
+        insert_buffer -buffer_cell $pin_hold_buffer -load_pins $pin -buffer_name end_hold \
+            -net_name end_hold
+    }
+    if {[info exists free_ports]} {
+        foreach port $free_ports { unset_case_analysis [get_ports $port] }
+        set cone [held_cone $block $free_ports]
+        set held_nets {}
+        foreach net [$block getNets] {
+            if {[$net isDoNotTouch] || [dict exists $cone [$net getName]]} continue
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+        puts "eco: [dict size $cone] nets behind [join $free_ports {, }] repaired, [llength $held_nets] held"
+        report_check_types -max_slew -max_capacitance -violators > $reports/eco.free.before.rpt
+        set cells_before_repair [llength [$block getInsts]]
+        repair_design
+        puts "eco: the repair of the freed nets added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells"
+        report_check_types -max_slew -max_capacitance -violators > $reports/eco.free.after.rpt
+        foreach net $held_nets { $net setDoNotTouch 0 }
+        foreach port $free_ports { set_case_analysis 0 [get_ports $port] }
+    }
+    set added [legalize_and_reroute $block $cells_before_ends $pins_before \
+        $reports/eco.ends.congestion.rpt]
+    if {$added ne ""} { set overflow $added }
+}
+
 detailed_route {*}$route_args -output_drc $reports/eco.drc.rpt
 set violations [detailed_route_num_drvs]
 

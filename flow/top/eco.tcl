@@ -30,6 +30,11 @@ set pin_hold_master texture_bank
 set pin_hold_buffer BUFx2_ASAP7_75t_L
 set pin_hold_margin 26
 set pin_hold_setup 60
+
+# Sign-off read top run 14 5.4 ps worse in hold than the flow at a station's scan input, and
+# 0.42 ns of slew on the scan enable's branch to the hub's return gates.
+set end_hold_margin 8
+set free_ports {scan_en}
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
 source flow/eco.tcl
