@@ -62,3 +62,13 @@ bank-halves-in-place,texture_bank,ee3423f,eco,18.5,0.0,12.7,8,0,,71.1,bank-band.
 bank-halves-frozen,texture_bank,ee3423f,eco,15.9,0.0,12.5,13,0,,73.8,bank-band.rst,halves kept; frozen 143.424 um outline; bank sign-off PASS (setup +21.5 ps); with runs/trials/bank-decoder-halves.patch; placed utilization 69.0% fails the floorplan check (not kept)
 top-closure-14,texture_cache,7a241e2,eco,23.2,0.0,4.5,4272,0,12146.6,52.0,top-closure.rst,VSS M5 strap along the east edge; bank input pins under 26 ps of hold with over 60 ps of setup buffered (588)
 ci-trial-9,all,528b442,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 18 min; the routed top repeated run 14 exactly (588 pin buffers / +23.2 ps / +4.5 ps)
+top-overflow-base,texture_cache,e0a784a,global_route,-55.2,-534.7,-7.4,3925,,11937.7,51.9,top-overflow.rst,flow of run 16 at 4 threads; repeats run 16 exactly; 65% of the overflow on return data from the bank stations into the eight return muxes at the hub's middle
+top-overflow-A,texture_cache,e0a784a,global_route,3.2,0.0,-3.5,5553,,12252.9,52.0,top-overflow.rst,spine between the outer SMs' stations held at 30% in global placement; muxes spread along the spine (not kept)
+top-overflow-B,texture_cache,e0a784a,global_route,-44.8,-79.0,-0.9,584,,12111.4,51.9,top-overflow.rst,same stretch of spine blocked in global placement; muxes in strips along its edges (not kept)
+top-overflow-C,texture_cache,e0a784a,global_route,-60.2,-762.2,2.2,775,,12256.8,52.0,top-overflow.rst,return muxes in 90 um boxes of the hub's outer parts; request muxes moved into the spine between them (not kept alone)
+top-overflow-D,texture_cache,e0a784a,global_route,-54.2,-602.6,4.6,842,,11714.9,51.8,top-overflow.rst,C and the spine between the boxes blocked in global placement; 599 tracks left at the east mouth; not routed; with runs/trials/top-return-mux-boxes.patch
+top-overflow-base-seed2,texture_cache,e0a784a,global_route,-44.8,-89.8,2.5,643,,12234.3,52.0,top-overflow.rst,flow of run 16 with placement seed 2
+top-overflow-B-seed2,texture_cache,e0a784a,global_route,-73.5,-827.9,-1.8,2156,,12354.2,52.0,top-overflow.rst,B with placement seed 2 (not kept)
+top-overflow-D-seed2,texture_cache,e0a784a,global_route,-60.3,-790.9,1.0,2132,,11887.3,51.8,top-overflow.rst,D with placement seed 2; worse than the flow of run 16 in this draw; with runs/trials/top-return-mux-boxes.patch
+top-overflow-E,texture_cache,e0a784a,global_route,-42.8,-499.7,-3.4,3206,,11930.8,51.9,top-overflow.rst,D with each mux box held at 50% in global placement; return data crowd the spine along the boxes (not kept); with runs/trials/top-return-mux-boxes.patch
+top-overflow-E-seed2,texture_cache,e0a784a,global_route,-44.0,-841.4,0.3,1719,,12130.0,51.9,top-overflow.rst,E with placement seed 2 (not kept); with runs/trials/top-return-mux-boxes.patch
