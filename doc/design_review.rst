@@ -200,14 +200,12 @@ covers a case yet, the last column says so.
        inputs as well as the SM inputs, and the latency target of 450 ps
        is set from the narrowest window (Plan, Clock latency).
      - open: the top's registers lie near 500 ps (slow), over the 450 ps
-       target. Sign-off of top run 11 passes setup and misses hold by
-       0.6 ps at one bank input; the L2 return inputs are the ends whose
-       hold the routed ECO cannot raise without their setup, as the window
-       foretold. Flat timing of run 11, with the ports timed from the top
-       sign-off's registers, passes setup and misses hold by 0.9 ps at
-       the same bank input. Run 12 buffers the bank inputs left under the
-       hold margin and passes sign-off's slack (setup +11.4 ps, hold
-       +2.3 ps) and flat timing (+11.0 and +2.2 ps; runs/top-closure.rst)
+       target. The L2 return inputs are the ends whose hold the routed ECO
+       cannot raise without their setup, as the window foretold. The ECO
+       buffers the bank inputs and register inputs left under their hold
+       margins, and top run 16 passes sign-off's slack (setup +6.2 ps,
+       hold +4.5 ps) and flat timing (+6.1 and +4.0 ps) at that latency
+       (runs/top-closure.rst)
    * - CR-2
      - Sign-off gives the static drop as a share of the typical 0.70 V
        (34.6 mV reads as 4.94%), while the limits hold at 0.63 V. A bank at
@@ -219,14 +217,12 @@ covers a case yet, the last column says so.
        18.9 mV in all (``make check-ir-split``, seen to fail on four
        planted reports). The plan sizes the grid over the whole die (Power
        grid), and the integration notes give the current of each M9 strap.
-     - open: the bank's own drop fits (4.78 mV). The flow builds wider M8
-       pairs every 6.25 um and a pair of M6 straps across each bank's
-       middle; sign-off reads 22.1 mV (VDD) and 20.0 mV (VSS) at the banks on top
-       run 11 and in the release run of release 1.0 against 14 mV (Plan,
-       Power grid). A trial grid with M7 every 1.8 um across the banks'
-       middle bands read 11.6 mV on VDD and 14.6 mV on VSS; its
-       placement missed setup in the hub, so it is not in the flow yet
-       (runs/top-closure.rst)
+     - closed on top run 16: the grid is completed after placement with
+       wider M6 straps and M7 every 3.6 um across each bank's middle band,
+       and VSS straps at the spine's south edge and the east edge.
+       Sign-off reads 11.2 mV (VDD) and 10.3 mV (VSS) in the top grid,
+       and the own IR split passes with sums of 15.9 and 15.1 mV against
+       18.9 mV (runs/top-closure.rst; Plan, Power grid)
    * - CR-3
      - The plan would have stated that the ``clk`` pin is agreed with the
        cluster's clock owner. No such agreement exists, and the pin order

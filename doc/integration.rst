@@ -92,56 +92,53 @@ block: 20 ``VDD`` straps with their left edges at x = 19.94 + 50n um and 20
 each net on every 50 um column, over its own strap. The chip must connect
 every strap.
 
-The power and IR run of top run 11 (``signoff run --only power,ir``,
-top_ir6c) computed 509.1 mW for the block at the typical corner (0.70 V)
-with the bench's workload activity, each bank counted at the 55.98 mW of the
-bank's own sign-off run. That is 727 mA on each rail. The figure is an
-estimate, because the SRAM power comes from typical-only views, and it
-leaves out glitch power, since the activity comes from a simulation without
-cell delays.
+The whole sign-off run of top run 16 (commit e0a784a) computed 508.6 mW for the block
+at the typical corner (0.70 V) with the bench's workload activity, each bank counted at
+the 55.98 mW of the bank's own sign-off run. That is 727 mA on each rail. The figure is an
+estimate, because the SRAM power comes from typical-only views, and it leaves out glitch
+power, since the activity comes from a simulation without cell delays. Release 1.0 (run
+11) read 509.1 mW.
 
 We took the current of each strap from the same run's segment currents
-(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) as the sum over the M8
-to M9 vias under the strap. The 20 straps of each rail carry 727.2 mA
-together, which is the rail's whole current at 0.70 V.
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) as the sum over the M8 to M9 vias
+under the strap. The 20 straps of each rail carry 726.6 mA together, which is the rail's
+whole current at 0.70 V.
 
 ====== ========== ========== ===================== ============== ============== ===========
 rail   total      mean per   largest (mA)          straps over    straps over    east strap
        (mA)       strap (mA)                       the banks (mA) the hub (mA)   (mA)
 ====== ========== ========== ===================== ============== ============== ===========
-VDD    727.2      36.4       62.0 (x = 869.94 um)  42.5 to 62.0   4.7 to 15.3    20.8
-VSS    727.2      36.4       60.0 (x = 227.94 um)  48.7 to 60.0   4.8 to 13.1    15.5
+VDD    726.6      36.3       58.3 (x = 869.94 um)  46.0 to 58.3   4.7 to 14.4    19.6
+VSS    726.6      36.3       57.2 (x = 927.94 um)  50.1 to 57.2   4.7 to 13.0    14.0
 ====== ========== ========== ===================== ============== ============== ===========
 
-Twelve straps of each rail lie over the bank columns, seven over the hub
-between bank columns 1 and 2, and one over the east region. The chip's
-supply must deliver up to 62 mA into a strap over a bank column. Sign-off
-feeds every strap along its whole length. With one bump of each net every
-50 um along a strap, M9 itself adds drop that the figures below leave out
-(Plan, Power grid).
+Twelve straps of each rail lie over the bank columns, seven over the hub between bank
+columns 1 and 2, and one over the east region. The chip's supply must deliver up to 58 mA
+into a strap over a bank column (62 mA on run 11). Sign-off feeds every strap along its
+whole length. With one bump of each net every 50 um along a strap, M9 itself adds drop
+that the figures below leave out (Plan, Power grid).
 
-The specification limits the static drop to 3% of the 0.63 V supply
-(18.9 mV), shared as 6.3 mV inside a bank and 12.6 mV in the top grid.
-Sign-off reads the drop at the typical corner (0.70 V), where its limit for
-the top is 2% (14 mV). The top's run sees each bank through its abstract and
-ends at the bank's M5 supply pins, so the bank's own drop adds to it.
+The specification limits the static drop to 3% of the 0.63 V supply (18.9 mV), shared as
+6.3 mV inside a bank and 12.6 mV in the top grid. Sign-off reads the drop at the typical
+corner (0.70 V), where its limit for the top is 2% (14 mV). The top's run sees each bank
+through its abstract and ends at the bank's M5 supply pins, so the bank's own drop adds to
+it.
 
 ======================== ============= ============= ======= ==========================
 static drop (mV)         VDD           VSS           share   run
 ======================== ============= ============= ======= ==========================
 inside a bank            4.68          4.78          6.3     bank's whole sign-off run,
                                                              commit a78b36e
-top grid, at the banks   22.1 (bank 7) 20.0 (bank 6) 12.6    top run 11, top_ir6c
-top's own cells          11.1          16.4          12.6    top run 11, top_ir6c
-bank and top grid        26.8          24.8          18.9    sum of the first two rows
+top grid                 11.2          10.3          12.6    top run 16, whole sign-off,
+                                                             commit e0a784a
+bank and top grid        15.9          15.1          18.9    sum of the first two rows
 ======================== ============= ============= ======= ==========================
 
-The top's own cells are the worst nodes of instances outside the banks in
-that run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, which we read
-ourselves. Sign-off does not report them. On VSS the worst lies at a clock
-leaf buffer in the spine beside bank 7 (853.6, 105.8 um). Every figure of
-this section rests on the SRAMs' typical-only power and is an estimate. The
-chip's own drop adds to all of them.
+The top grid's worst nodes are clock leaf buffers of the top in the spine, at (508.0,
+104.5 um) on VDD and (520.9, 144.7 um) on VSS, as sign-off reports them. Run 11 of
+release 1.0 read 22.1 and 20.0 mV at the banks, before the grid was completed after
+placement. Every figure of this section rests on the SRAMs' typical-only power and is an
+estimate. The chip's own drop adds to all of them.
 
 Clocks
 ------

@@ -72,3 +72,6 @@ top-overflow-B-seed2,texture_cache,e0a784a,global_route,-73.5,-827.9,-1.8,2156,,
 top-overflow-D-seed2,texture_cache,e0a784a,global_route,-60.3,-790.9,1.0,2132,,11887.3,51.8,top-overflow.rst,D with placement seed 2; worse than the flow of run 16 in this draw; with runs/trials/top-return-mux-boxes.patch
 top-overflow-E,texture_cache,e0a784a,global_route,-42.8,-499.7,-3.4,3206,,11930.8,51.9,top-overflow.rst,D with each mux box held at 50% in global placement; return data crowd the spine along the boxes (not kept); with runs/trials/top-return-mux-boxes.patch
 top-overflow-E-seed2,texture_cache,e0a784a,global_route,-44.0,-841.4,0.3,1719,,12130.0,51.9,top-overflow.rst,E with placement seed 2 (not kept); with runs/trials/top-return-mux-boxes.patch
+top-closure-15,texture_cache,528b442,eco,-269.9,-113398.5,-15.2,21901,1997,13117.0,52.4,top-closure.rst,one design repair of the whole top with scan_en freed; 16637 cells added; uncommitted trial dropped without sign-off (not kept)
+top-closure-16,texture_cache,e0a784a,eco,23.2,0.0,8.0,4272,0,12159.2,52.0,top-closure.rst,register inputs under 8 ps of hold buffered (170); repair of the 1246 nets behind scan_en with every other net held (286 cells); whole sign-off setup +6.2 ps hold +4.5 ps slew 0.304 ns; verdict FAIL only on a stale pending row for ir
+flat-16,all,e0a784a,flat,6.1,0.0,4.0,,,,,top-closure.rst,make flat-timing on the whole sign-off runs of top run 16 and its bank; met in both modes at both corners

@@ -551,3 +551,54 @@ A routed ECO for both (a buffer before every register input under 8 ps of hold, 
 repair of slew with scan_en freed) ran after the sign-off: 170 register inputs were
 buffered. It was not signed off in this session and is not in the flow. CI of commit
 528b442 passed in 18 minutes and repeated run 14 exactly (runs/ci-trial.rst).
+
+Runs 15 and 16: register ends and the scan enable
+-------------------------------------------------
+
+Run 14's two open items have one cause each. The station's scan input ended the routed
+repair at +4.5 ps in the flow's extraction, where sign-off read -0.9 ps. The five clock
+gates' scan-enable pins sit at the end of a chain of BUFx2 and BUFx3 repeaters along the
+spine (load_slew2684 drives seven ICGx8DC enables over 40 um), and the functional
+constraints hold scan_en at 0, so neither repair looks at that net.
+
+Run 15 buffered every register input under 8 ps of hold with over 60 ps of setup (170
+pins) and then ran one design repair with scan_en freed. The repair took the whole design,
+not only the nets behind scan_en: it added 16,637 cells, the ECO ended at -269.9 ps of
+setup and 1,997 router violations, and the run was dropped without sign-off.
+
+Run 16 (commit 84e8f74) keeps the end buffers and repairs only the 1,246 nets that scan_en
+reaches through logic, with every other net marked do-not-touch for that repair. The
+flow's own check of those nets listed seven slew misses before the repair (0.451 ns at
+u_hub.g_return_mux[7].u_return_gate.u_icg/SE) and none after; the repair added 286 cells.
+
+=============================== ========== ========== ========== ========== ==========
+top                             ECO setup  ECO hold   overflow   router     cells
+                                (ps)       (ps)                  violations
+=============================== ========== ========== ========== ========== ==========
+run 14                          +23.2      +4.5       4,272      0          78,098
+run 15, design repair           -269.9     -15.2      21,901     1,997      92,557
+run 16, repair behind scan_en   +23.2      +8.0       4,272      0          78,554
+=============================== ========== ========== ========== ========== ==========
+
+Run 16's whole sign-off (``signoff run signoff/texture_cache.toml --record``, beside a bank
+whole run of the same build with SIGNOFF PASS) passes 27 checks. Setup is +6.2 ps
+(g_bank[4].u_station.l2req_out_payload_q[29] into the hub's L2 request buffer), hold
++4.5 ps at the fast corner (a bank station into u_bank6/l2rsp_data[13]), and the worst
+slew 0.304 ns against 0.32 ns. The static drop is 11.2 mV on VDD and 10.3 mV on VSS. The
+only failed check is ir, and only by its pending item: the working tree of that run still
+held the ``texture_cache:ir`` row that main had dropped after run 14, and sign-off fails a
+pending row under which nothing fails. The verdict is therefore SIGNOFF FAIL, with every
+design item passing. The top's targets (45 items) and the IR split pass on this run.
+
+Flat timing of run 16 (``make flat-timing`` on the whole sign-off runs of both levels)
+meets both modes at both corners:
+
+====== ======= ============ ============ =============== ===============
+mode   corner  setup (ps)   hold (ps)    top to bank     bank to top
+                                         (setup/hold)    (setup/hold)
+====== ======= ============ ============ =============== ===============
+func   slow    +6.1         +16.1        +63.8/+41.9     +181.6/+66.4
+func   fast    +121.8       +4.0         +287.5/+4.0     +401.6/+12.8
+shift  slow    +190.9       +16.1        -               -
+shift  fast    +422.0       +4.0         -               -
+====== ======= ============ ============ =============== ===============

@@ -12,7 +12,7 @@ bank.
 
 ![routed top level](doc/images/texture_cache_routed.png)
 
-The picture is the routed top level of run 14 (flow of commit 7a241e2), with the layers
+The picture is the routed top level of run 16 (flow of commit e0a784a), with the layers
 above M5 left out: the eight bank placements (north row R0, south row MX) around the
 spine, the crossbar hub between bank columns 1 and 2 with the SM stations above and below
 it, and the east region at the right.
@@ -37,15 +37,18 @@ ports are timed from the registers that the top's sign-off measured (commit dabd
 leaving the same bank 7 pins at -0.9 ps.
 
 Since the release, the top's grid is completed after placement (wider M6 straps and more
-M7 across the banks' middles, VSS straps at the spine's south edge and the east edge) and
-the ECO buffers the bank input pins under 26 ps of hold (top run 14, commit 7a241e2). The
-whole sign-off of run 14 passes 25 checks and closes the static drop (11.2 mV on VDD,
-10.3 mV on VSS, against 22.1 and 20.0 mV in the release); the own IR split and the top's
-targets pass. It stays open on hold (-0.9 ps at one station scan input) and on slew at
-five scan-enable pins of the hub's clock gates (0.418 ns against 0.32 ns), both listed in
-signoff/pending. Flat timing was not repeated on run 14. runs/top-closure.rst records the
-closure runs. The pin order is issued to the SM, L2 and clock owners for agreement and is
-not yet accepted.
+M7 across the banks' middles, VSS straps at the spine's south edge and the east edge), and
+the routed ECO buffers the bank input pins under 26 ps of hold, the register inputs under
+8 ps, and repairs the scan enable's nets with every other net held (top run 16, commit
+e0a784a). The whole sign-off of run 16 passes every design item: DRC, LVS, electrical,
+clocks, power, setup (+6.2 ps) and hold (+4.5 ps), and the static drop (11.2 mV on VDD,
+10.3 mV on VSS, against 22.1 and 20.0 mV in the release). Its verdict is still SIGNOFF
+FAIL, because the run's working tree listed a pending row for the drop that main had
+already removed, and sign-off fails a pending row under which nothing fails. Flat timing
+passes on run 16 in both modes at both corners (setup +6.1 ps, hold +4.0 ps), and the own
+IR split and the top's targets pass. A clean `make signoff` of this commit was not run.
+runs/top-closure.rst records the closure runs. The pin order is issued to the SM, L2 and
+clock owners for agreement and is not yet accepted.
 
 ## Targets and results
 
@@ -55,12 +58,12 @@ not yet accepted.
 | largest hit latency | at most 14 cycles | 11 | same runs |
 | bench, mutants | every run passes; 85% of mutants | 16 of 16 runs; mutants pass, bank 28 of 30 and top 30 of 30 caught | same run and `--only mutants` at both levels, commit efecec6 (runs/mutants.rst) |
 | core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.1 ps, hold +7.1 ps at sign-off (SIGNOFF PASS, release bars pass); +6.1 ps and +11.1 ps in the flow | release run of release 1.0, commit 467f324 (runs/release-1.0.rst) |
-| core clock, top | as above | run 14: setup +12.3 ps, hold -0.9 ps at 1 of 29,960 endpoints (listed); flow +23.2 ps and +4.5 ps | whole sign-off of top run 14, commit 7a241e2 |
-| flat timing | closes across both levels | met in both modes at both corners on run 12 (setup +11.0 ps, hold +2.2 ps); release 1.0 with its script: setup -9.8 ps, hold -11.4 ps at port paths | `make flat-timing` on top_iter8, commit cd173a4; release run, commit 467f324 |
-| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 1,014 (bank, release run) and 4,272 (top run 14) tracks, listed | ECO stages, commits 467f324 and 7a241e2 |
+| core clock, top | as above | run 16: setup +6.2 ps, hold +4.5 ps at sign-off; flow +23.2 ps and +8.0 ps | whole sign-off of top run 16, commit e0a784a |
+| flat timing | closes across both levels | met in both modes at both corners on run 16 (setup +6.1 ps, hold +4.0 ps); release 1.0 with its script: setup -9.8 ps, hold -11.4 ps at port paths | `make flat-timing` on the whole sign-off runs of commit e0a784a; release run, commit 467f324 |
+| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 1,014 (bank, release run) and 4,272 (top run 16) tracks, listed | ECO stages, commits 467f324 and e0a784a |
 | partition utilization | 63% within 4 points | 68.9% routed, listed | release run, commit 467f324 |
-| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.77 mV; top grid 11.2 mV (VDD) and 10.3 mV (VSS); sums 15.9 and 15.1 mV | bank's and top's whole sign-off runs of commit 7a241e2 (make check-ir-split) |
-| electrical, top | within Liberty limits | run 14: slew 0.418 ns at 5 scan-enable pins against 0.32 ns (listed); load, fanout and port buffers met | whole sign-off of top run 14, commit 7a241e2 |
+| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.77 mV; top grid 11.2 mV (VDD) and 10.3 mV (VSS); sums 15.9 and 15.1 mV | bank's and top's whole sign-off runs of commit e0a784a (make check-ir-split) |
+| electrical, top | within Liberty limits | run 16: worst slew 0.304 ns against 0.32 ns; load, fanout and port buffers met | whole sign-off of top run 16, commit e0a784a |
 | equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels, with their planted faults | release run, commit 467f324 |
 
 ## Hand-off
