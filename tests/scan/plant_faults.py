@@ -21,7 +21,8 @@ def text_name(name):
 
 def rewire(text, master, inst, pin, net):
     """Connects one pin of one instance to another net, in the text of the netlist."""
-    header = re.compile(r"^\s*" + re.escape(master) + r"\s+" + re.escape(text_name(inst).rstrip()) + r"\s*\(", re.M)
+    cell = r"\S+" if master is None else re.escape(master)
+    header = re.compile(r"^\s*" + cell + r"\s+" + re.escape(text_name(inst).rstrip()) + r"\s*\(", re.M)
     match = header.search(text)
     if not match:
         raise scan_chains.TraceError(f"instance {inst} not found in the text")
@@ -58,10 +59,12 @@ def bank_faults(netlist):
     ]
 
 
+# The routed repair may resize the entry gate to another threshold voltage, so its master is
+# not named.
 def top_faults():
     return [
         ("entry_bypassed", 36, "scan_entry_gate_36 takes scan_in[36] ahead of the entry flop, one stage fewer",
-         lambda text: rewire(text, "AND2x2_ASAP7_75t_L", "scan_entry_gate_36", "A", "scan_in[36]")),
+         lambda text: rewire(text, None, "scan_entry_gate_36", "A", "scan_in[36]")),
     ]
 
 
