@@ -55,3 +55,9 @@ early runs and the assertions' reset wait.
   the top's whole sign-off run. The routed top repeated run 14 exactly (588 pin buffers,
   +23.2 ps, +4.5 ps, 78,098 cells, 4,272 tracks) and the bank its recorded run. Both
   proofs passed and both of their planted faults failed, as they must.
+
+* Commit 18b3b2b, run 16 (the register ends and the repair behind scan_en) with the scan
+  fault planting that finds the entry gate by name: ``bash .ci/run`` in a fresh clone with
+  an empty HOME (``env -i``) passed in 32 minutes beside the top's whole sign-off run. The
+  routed top repeated run 16 exactly (+23.2 ps, +8.0 ps, 78,554 cells, 4,272 tracks) and the
+  bank its recorded run.

@@ -75,3 +75,4 @@ top-overflow-E-seed2,texture_cache,e0a784a,global_route,-44.0,-841.4,0.3,1719,,1
 top-closure-15,texture_cache,528b442,eco,-269.9,-113398.5,-15.2,21901,1997,13117.0,52.4,top-closure.rst,one design repair of the whole top with scan_en freed; 16637 cells added; uncommitted trial dropped without sign-off (not kept)
 top-closure-16,texture_cache,e0a784a,eco,23.2,0.0,8.0,4272,0,12159.2,52.0,top-closure.rst,register inputs under 8 ps of hold buffered (170); repair of the 1246 nets behind scan_en with every other net held (286 cells); whole sign-off setup +6.2 ps hold +4.5 ps slew 0.304 ns; verdict FAIL only on a stale pending row for ir
 flat-16,all,e0a784a,flat,6.1,0.0,4.0,,,,,top-closure.rst,make flat-timing on the whole sign-off runs of top run 16 and its bank; met in both modes at both corners
+ci-trial-10,all,18b3b2b,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 32 min; the routed top repeated run 16 exactly (+23.2 ps / +8.0 ps / 78554 cells)
