@@ -76,3 +76,11 @@ top-closure-15,texture_cache,528b442,eco,-269.9,-113398.5,-15.2,21901,1997,13117
 top-closure-16,texture_cache,e0a784a,eco,23.2,0.0,8.0,4272,0,12159.2,52.0,top-closure.rst,register inputs under 8 ps of hold buffered (170); repair of the 1246 nets behind scan_en with every other net held (286 cells); whole sign-off setup +6.2 ps hold +4.5 ps slew 0.304 ns; verdict FAIL only on a stale pending row for ir
 flat-16,all,e0a784a,flat,6.1,0.0,4.0,,,,,top-closure.rst,make flat-timing on the whole sign-off runs of top run 16 and its bank; met in both modes at both corners
 ci-trial-10,all,18b3b2b,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 32 min; the routed top repeated run 16 exactly (+23.2 ps / +8.0 ps / 78554 cells)
+bank-util-base,texture_bank,a23fa04,eco,6.1,0.0,11.1,1014,0,3859.6,69.8,bank-utilization.rst,flow of a23fa04 rebuilt at 4 threads repeats the release layout; target check 68.9% (3792 um2); 255 um2 of hold buffers of which 152 at the SRAM write data
+bank-util-1,texture_bank,a23fa04,eco,5.5,0.0,11.0,692,0,3603.8,68.0,bank-utilization.rst,uncommitted: SRAM clocks three levels up; kit hold buffers; spare slack for area; target check 67.1%; sign-off +8.9 / +8.3 ps (trial1); not kept
+bank-util-2,texture_bank,a23fa04,eco,8.6,0.0,11.1,881,0,3587.5,67.9,bank-utilization.rst,uncommitted: trial 1 with BUFx6f leaves and ECO setup at 8 ps; target check 67.0% (3520 um2; 3 um2 over); not kept
+bank-util-3,texture_bank,a23fa04,eco,9.4,0.0,12.9,666,0,3566.2,67.7,bank-utilization.rst,uncommitted: trial 2 with scan chains regrouped by clock leaf; target check 66.9%; sign-off +9.6 / +12.5 ps (trial3); not kept
+bank-util-4,texture_bank,a23fa04,eco,11.5,0.0,11.1,600,0,3540.6,67.5,bank-utilization.rst,uncommitted: trial 3 with SRAM clocks four levels up and ECO setup at 11 ps; target check 66.7%; sign-off +16.1 / +10.6 ps but electrical failed on cfg_invalidate's lost port buffer (trial4); not kept
+bank-util-5,texture_bank,a23fa04,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utilization.rst,trial 4 with the input port buffers kept; target check 66.7% (3473 um2) and placed 65.4%; sign-off +13.9 / +10.1 ps (trial5); whole run 25 passed with routing killed for memory (passed alone) and record off on cell area and wire length; 4 threads; with runs/trials/bank-utilization.patch
+bank-util-8t,texture_bank,18b3b2b,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utilization.rst,both bank utilization patches on 18b3b2b at 8 threads; target check 66.7%; whole bank sign-off SIGNOFF PASS (setup +13.9 ps / hold +10.1 ps)
+top-closure-17,texture_cache,18b3b2b,eco,13.3,0.0,8.0,3348,0,12443.1,52.1,bank-utilization.rst,top on the patched bank; whole sign-off hold -0.055 ps at one hub scan input (FF); run stopped by a full disk before clocks/sdc/ir/levels; not kept

@@ -47,6 +47,11 @@ FAIL, because the run's working tree listed a pending row for the drop that main
 already removed, and sign-off fails a pending row under which nothing fails. Flat timing
 passes on run 16 in both modes at both corners (setup +6.1 ps, hold +4.0 ps), and the own
 IR split and the top's targets pass. A clean `make signoff` of this commit was not run.
+The bank's utilization comes to 66.7% in a trial (SRAM clocks fed higher up the tree, the
+kit's hold buffers, scan chains regrouped by clock leaf) whose bank gives SIGNOFF PASS,
+but the top on that bank missed hold by 0.055 ps, so it is not in the flow yet
+(runs/bank-utilization.rst). The cause of the top's overflow is traced to the return muxes
+gathered in the spine (runs/top-overflow.rst).
 runs/top-closure.rst records the closure runs. The pin order is issued to the SM, L2 and
 clock owners for agreement and is not yet accepted.
 
