@@ -61,3 +61,8 @@ early runs and the assertions' reset wait.
   an empty HOME (``env -i``) passed in 32 minutes beside the top's whole sign-off run. The
   routed top repeated run 16 exactly (+23.2 ps, +8.0 ps, 78,554 cells, 4,272 tracks) and the
   bank its recorded run.
+
+* Commit a6abf35, the landed state (records, trial patches and the stage cell count on top
+  of 18b3b2b): ``bash .ci/run`` in a fresh clone with an empty HOME (``env -i``) passed in
+  23 minutes. The routed top repeated run 16 exactly (+23.2 ps, +8.0 ps, 78,554 cells,
+  4,272 tracks).

@@ -84,3 +84,4 @@ bank-util-4,texture_bank,a23fa04,eco,11.5,0.0,11.1,600,0,3540.6,67.5,bank-utiliz
 bank-util-5,texture_bank,a23fa04,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utilization.rst,trial 4 with the input port buffers kept; target check 66.7% (3473 um2) and placed 65.4%; sign-off +13.9 / +10.1 ps (trial5); whole run 25 passed with routing killed for memory (passed alone) and record off on cell area and wire length; 4 threads; with runs/trials/bank-utilization.patch
 bank-util-8t,texture_bank,18b3b2b,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utilization.rst,both bank utilization patches on 18b3b2b at 8 threads; target check 66.7%; whole bank sign-off SIGNOFF PASS (setup +13.9 ps / hold +10.1 ps)
 top-closure-17,texture_cache,18b3b2b,eco,13.3,0.0,8.0,3348,0,12443.1,52.1,bank-utilization.rst,top on the patched bank; whole sign-off hold -0.055 ps at one hub scan input (FF); run stopped by a full disk before clocks/sdc/ir/levels; not kept
+ci-trial-11,all,a6abf35,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 23 min; the routed top repeated run 16 exactly

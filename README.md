@@ -101,7 +101,7 @@ signoff/pending, the floorplan and scan check with its planted faults, the
 equivalence of each level's last netlist, the scan shift through every
 chain, the four-state reset runs, and the proofs that the bank's fill
 registers hold through both line writes in the cache (tests/fill_gate), each
-with its planted fault. It took 32 minutes on 15 cores, beside a sign-off run, in a clean clone of commit 18b3b2b (runs.csv, ci-trial-10).
+with its planted fault. It took 23 minutes on 15 cores in a clean clone of commit a6abf35 (runs.csv, ci-trial-11).
 
 `make` alone rebuilds every layout result and picture from the committed
 files into build/. `make -k signoff` rebuilds both levels and runs the
