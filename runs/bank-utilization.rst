@@ -230,5 +230,9 @@ failed on the scan fault planting, which looked for the entry gate by its LVT ma
 the ECO had resized it (mended on main in commit 18b3b2b), and a second trial stopped when
 the disk filled.
 
-The next step is the top's ECO with an end margin that covers the 0.055 ps, and a whole
-sign-off of both levels on that flow.
+The same flow with the top ECO's end margin raised from 8 to 12 ps (top run 18, not
+committed) buffers 1,072 register inputs and ends at +13.3 ps of setup and +10.2 ps of hold
+in the flow, with 80,612 cells. ``signoff run --only slack`` passes all 36 items on it, with
+setup +1.9 ps and hold +1.0 ps, which leaves little for flat timing. No whole run, flat
+timing or CI trial was made of it. The next step is a whole sign-off of both levels on
+that flow, with the setup of the L2 request buffer paths won back first.

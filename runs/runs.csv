@@ -85,3 +85,4 @@ bank-util-5,texture_bank,a23fa04,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utiliz
 bank-util-8t,texture_bank,18b3b2b,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utilization.rst,both bank utilization patches on 18b3b2b at 8 threads; target check 66.7%; whole bank sign-off SIGNOFF PASS (setup +13.9 ps / hold +10.1 ps)
 top-closure-17,texture_cache,18b3b2b,eco,13.3,0.0,8.0,3348,0,12443.1,52.1,bank-utilization.rst,top on the patched bank; whole sign-off hold -0.055 ps at one hub scan input (FF); run stopped by a full disk before clocks/sdc/ir/levels; not kept
 ci-trial-11,all,a6abf35,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 23 min; the routed top repeated run 16 exactly
+top-closure-18,texture_cache,d07dad6,eco,13.3,0.0,10.2,,0,,,bank-utilization.rst,patched bank and the top ECO's end margin at 12 ps (uncommitted); 1072 register inputs buffered; signoff --only slack passes (setup +1.9 ps / hold +1.0 ps); no whole run
