@@ -63,7 +63,7 @@ $(BANK)/place/place.odb: $(BANK)/place/inputs.sha
 cts-bank: $(BANK)/cts/cts.odb
 
 $(BANK)/cts/inputs.sha: $(BANK)/place/place.odb FORCE
-	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/cts.tcl flow/bank/clock_report.tcl $(wildcard tools/hooks/estimates.tcl),$(ROUTER) $(CTS_ARGS))
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/cts.tcl flow/bank/clock_report.tcl flow/bank/scan.tcl $(wildcard tools/hooks/estimates.tcl tools/hooks/bank_repair_settings.tcl),$(ROUTER) $(CTS_ARGS))
 
 $(BANK)/cts/cts.odb: $(BANK)/cts/inputs.sha
 	$(call layout_stage,flow/bank/cts.tcl,$(@D)/cts.log)
@@ -72,7 +72,7 @@ $(BANK)/cts/cts.odb: $(BANK)/cts/inputs.sha
 global-route-bank: $(BANK)/global_route/global_route.odb
 
 $(BANK)/global_route/inputs.sha: $(BANK)/cts/cts.odb FORCE
-	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/global_route.tcl flow/bank/clock_report.tcl flow/bank/congestion.tcl $(wildcard tools/hooks/estimates.tcl),$(ROUTER))
+	@$(call stamp,$< $(BANK_SDC) flow/platform.tcl flow/bank/global_route.tcl flow/bank/clock_report.tcl flow/bank/congestion.tcl $(wildcard tools/hooks/estimates.tcl tools/hooks/bank_repair_settings.tcl),$(ROUTER))
 
 $(BANK)/global_route/global_route.odb: $(BANK)/global_route/inputs.sha
 	$(call layout_stage,flow/bank/global_route.tcl,$(@D)/global_route.log)

@@ -7,9 +7,9 @@ target check reads the routed ECO layout against 63% within 4 points. Release
 come down by about 275 um2 with the outline, the RTL, the constraints and every
 limit unchanged.
 
-The changes are not in the flow yet. They stand in runs/trials/bank-utilization.patch
-and tools/trials/bank-repair-settings.patch, because the top built on this bank missed hold
-by 0.055 ps at sign-off (below), and its whole run was cut short.
+The changes were first kept out of the flow as patches, because the top built on this bank
+missed hold by 0.055 ps at sign-off (below), and its whole run was cut short. They joined
+the flow with the top ECO's end margin at 12 ps (top run 19, runs/top-closure.rst).
 
 We rebuilt the flow of commit a23fa04 at 4 threads (``make eco-bank THREADS=4``).
 It repeats the release layout exactly: 3,859.6 um2 in the ECO report with the
@@ -75,7 +75,7 @@ Fix
 - The tree's leaves are sized by their load down to BUFx6f.
 - The tree and global route stages give slack beyond the repair's target back
   for area, through a hook of the layout tool that also keeps each input port's
-  buffer (tools/trials/bank-repair-settings.patch).
+  buffer (tools/hooks/bank_repair_settings.tcl).
 - The ECO aims at 11 ps of setup instead of 5, because sign-off read setup
   from 0.2 to 5.0 ps above the ECO's extraction on the release and on these
   trials.

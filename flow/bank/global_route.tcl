@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 # A hook of the layout tool may price estimated wires by the extraction rules.
 if {[file exists tools/hooks/estimates.tcl]} { source tools/hooks/estimates.tcl }
 set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
@@ -29,6 +30,7 @@ report_band_congestion global_route
 estimate_parasitics -global_routing
 write_stage_report global_route_before_repair
 repair_design
+if {[file exists tools/hooks/bank_repair_settings.tcl]} { source tools/hooks/bank_repair_settings.tcl }
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 detailed_placement

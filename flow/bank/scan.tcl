@@ -147,3 +147,88 @@ proc tie_driver {net} {
     }
     return ""
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# Stitched by place before the tree, neighbours in a chain often sit under different leaves,
+# and a later capture clock makes the shift path short of hold. Once the tree stands, the
+# flops between each chain's first and last are grouped by the net at their clock pin, the
+# groups in the order in which the chain first reaches them, and restitched QN to SI.
+# The ends stay, so the chains keep their length, their ports and their end flops.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return $inst }
+        if {![regexp {^(BUF|HB)} $master]} { error "scan: [$inst getName] ($master) stands in a chain" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc order_chains_by_leaf {chains} {
+    set block [ord::get_db_block]
+    set next {}
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set previous [scan_source [$inst findITerm SI]]
+        if {$previous eq ""} {
+            lappend heads $inst
+        } else {
+            dict set next [$previous getName] $inst
+        }
+    }
+    if {[llength $heads] != $chains} { error "scan: [llength $heads] chain heads, not $chains" }
+
+    set moved 0
+    set total 0
+    foreach head $heads {
+        set order [list $head]
+        while {[dict exists $next [[lindex $order end] getName]]} {
+            lappend order [dict get $next [[lindex $order end] getName]]
+        }
+        incr total [llength $order]
+        set groups {}
+        foreach inst [lrange $order 1 end-1] {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set middle [concat {*}[dict values $groups]]
+        set previous $head
+        foreach inst [concat $middle [list [lindex $order end]]] {
+            set input [$inst findITerm SI]
+            set net [[$previous findITerm QN] getNet]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+                incr moved
+            }
+            set previous $inst
+        }
+        puts "scan: chain from [$head getName] holds [llength $order] flops under [dict size $groups] clock nets"
+    }
+
+    if {$total != [dict size $next] + $chains} { error "scan: the chains hold $total flops, not [expr {[dict size $next] + $chains}]" }
+
+    # Buffers left without a load
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    puts "scan: $moved scan inputs restitched, $removed buffers without a load removed"
+}

@@ -32,8 +32,11 @@ set pin_hold_margin 26
 set pin_hold_setup 60
 
 # Sign-off read top run 14 5.4 ps worse in hold than the flow at a station's scan input, and
-# 0.42 ns of slew on the scan enable's branch to the hub's return gates.
-set end_hold_margin 8
+# 0.42 ns of slew on the scan enable's branch to the hub's return gates. On the bank with the
+# SRAM clocks fed higher up its tree (top run 17) sign-off read a hub scan input 8.1 ps
+# worse than the flow (-0.055 ps at u_hub.g_l2req_buffer[0].g_place[1].payload_q[7]/SI),
+# so the end margin is 12 ps.
+set end_hold_margin 12
 set free_ports {scan_en}
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
