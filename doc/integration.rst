@@ -92,31 +92,32 @@ block: 20 ``VDD`` straps with their left edges at x = 19.94 + 50n um and 20
 each net on every 50 um column, over its own strap. The chip must connect
 every strap.
 
-The whole sign-off run of top run 16 (commit e0a784a) computed 508.6 mW for the block
-at the typical corner (0.70 V) with the bench's workload activity, each bank counted at
-the 55.98 mW of the bank's own sign-off run. That is 727 mA on each rail. The figure is an
-estimate, because the SRAM power comes from typical-only views, and it leaves out glitch
-power, since the activity comes from a simulation without cell delays. Release 1.0 (run
-11) read 509.1 mW.
+The whole sign-off run of top run 19 (commit 34b1fd9, a clean ``make -k signoff``)
+drew 722.6 mA on each rail at the typical corner (0.70 V) with the bench's workload
+activity, each bank counted at the 55.28 mW of the bank's own sign-off run in the same
+build. The figure is an estimate, because the SRAM power comes from typical-only views,
+and it leaves out glitch power, since the activity comes from a simulation without cell
+delays. Top run 16 read 508.6 mW (726.6 mA) and release 1.0 (run 11) 509.1 mW.
 
-We took the current of each strap from the same run's segment currents
-(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``) as the sum over the M8 to M9 vias
-under the strap. The 20 straps of each rail carry 726.6 mA together, which is the rail's
-whole current at 0.70 V.
+The current of each strap is the sum over the M8 to M9 vias under it of the same run's
+segment currents (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), as
+``scripts/strap_currents.py`` adds them, with the bank columns read from the routed DEF.
+The 20 straps of each rail carry 722.6 mA together, which is the rail's whole current at
+0.70 V.
 
 ====== ========== ========== ===================== ============== ============== ===========
 rail   total      mean per   largest (mA)          straps over    straps over    east strap
        (mA)       strap (mA)                       the banks (mA) the hub (mA)   (mA)
 ====== ========== ========== ===================== ============== ============== ===========
-VDD    726.6      36.3       58.3 (x = 869.94 um)  46.0 to 58.3   4.7 to 14.4    19.6
-VSS    726.6      36.3       57.2 (x = 927.94 um)  50.1 to 57.2   4.7 to 13.0    14.0
+VDD    722.6      36.1       57.7 (x = 869.94 um)  45.6 to 57.7   4.0 to 14.7    19.7
+VSS    722.6      36.1       56.9 (x = 927.94 um)  49.6 to 56.9   4.4 to 13.7    14.1
 ====== ========== ========== ===================== ============== ============== ===========
 
 Twelve straps of each rail lie over the bank columns, seven over the hub between bank
 columns 1 and 2, and one over the east region. The chip's supply must deliver up to 58 mA
-into a strap over a bank column (62 mA on run 11). Sign-off feeds every strap along its
-whole length. With one bump of each net every 50 um along a strap, M9 itself adds drop
-that the figures below leave out (Plan, Power grid).
+into a strap over a bank column (58.3 mA on run 16, 62 mA on run 11). Sign-off feeds every
+strap along its whole length. With one bump of each net every 50 um along a strap, M9
+itself adds drop that the figures below leave out (Plan, Power grid).
 
 The specification limits the static drop to 3% of the 0.63 V supply (18.9 mV), shared as
 6.3 mV inside a bank and 12.6 mV in the top grid. Sign-off reads the drop at the typical
@@ -128,14 +129,16 @@ it.
 static drop (mV)         VDD           VSS           share   run
 ======================== ============= ============= ======= ==========================
 inside a bank            4.68          4.78          6.3     bank's whole sign-off run,
-                                                             commit a78b36e
-top grid                 11.2          10.3          12.6    top run 16, whole sign-off,
-                                                             commit e0a784a
-bank and top grid        15.9          15.1          18.9    sum of the first two rows
+                                                             commit 34b1fd9
+top grid                 11.7          12.2          12.6    top run 19, whole sign-off,
+                                                             commit 34b1fd9
+bank and top grid        16.4          17.0          18.9    sum of the first two rows
 ======================== ============= ============= ======= ==========================
 
-The top grid's worst nodes are clock leaf buffers of the top in the spine, at (508.0,
-104.5 um) on VDD and (520.9, 144.7 um) on VSS, as sign-off reports them. Run 11 of
+The top grid's worst nodes on run 19 lie in the spine at the hub's middle, in the
+analysis's node voltages (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``): a clock leaf
+buffer at (497.2, 136.4 um) on VDD (0.6883 V) and a filler at (500.1, 110.2 um) on VSS
+(12.2 mV); run 16 read 11.2 and 10.3 mV at clock leaf buffers near them. Run 11 of
 release 1.0 read 22.1 and 20.0 mV at the banks, before the grid was completed after
 placement. Every figure of this section rests on the SRAMs' typical-only power and is an
 estimate. The chip's own drop adds to all of them.

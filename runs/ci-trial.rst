@@ -66,3 +66,11 @@ early runs and the assertions' reset wait.
   of 18b3b2b): ``bash .ci/run`` in a fresh clone with an empty HOME (``env -i``) passed in
   23 minutes. The routed top repeated run 16 exactly (+23.2 ps, +8.0 ps, 78,554 cells,
   4,272 tracks).
+
+* Commit 34b1fd9, run 19 (the bank's SRAM clocks fed higher up its tree, the kit's hold
+  buffers, chains regrouped by clock leaf, and the top ECO's end margin at 12 ps):
+  ``bash .ci/run`` in a fresh clone with an empty HOME (``env -i``) passed in 59 minutes
+  (3,529 s), beside a clean ``make -k signoff`` of the same commit and three trial layout
+  runs, with a load of up to 24 on 15 cores. The routed bank repeated its recorded run
+  (+12.0 ps, +11.1 ps, 543 tracks) and the routed top repeated run 19 exactly (+13.3 ps,
+  +10.2 ps, 80,612 cells); both ECO reports are equal line for line.

@@ -141,3 +141,54 @@ Not run and open
   without the return muxes' boxes.
 - The net classes follow each net through up to 12 levels of gates. A net that reaches
   several classes is counted in the first that matches, in the order of the table.
+
+Routability-driven placement on run 19
+--------------------------------------
+
+Top run 19 (commit 34b1fd9, the bank of runs/bank-utilization.rst and the top ECO's end
+margin at 12 ps) ends its global route with 2,638 tracks of overflow at 8 threads, 2,490
+of them between x = 440 and 560 um and 2,620 between y = 100 and 150 um, in the same
+place as run 16. Its global route stops at extra round 23 of 100 while each round still
+takes 3 to 5% off (2,989, 2,829, 2,727, 2,638).
+
+The placer's routability mode (``-routability_driven`` on the one ``global_placement`` of
+flow/top/place.tcl) swells the cells where its own global routes are crowded. On run 13 it
+had tripled the overflow (runs/top-closure.rst, Run 13). It was tried again on run 19,
+each trial rerunning placement to the routed ECO (``make eco-top THREADS=8`` in a worktree
+of commit 34b1fd9 with the change, the bank and the top's synthesis and floorplan as built
+for run 19):
+
+===================================== ======== ======= ======== ====== ======== ========== ========
+layout (8 threads)                    overflow setup   setup    hold   cells    ECO setup  ECO
+                                      (tracks) WNS (ps) TNS (ps) (ps)   at GR    / hold     cells
+                                                                                 (ps)
+===================================== ======== ======= ======== ====== ======== ========== ========
+run 19, seed 1                        2,638    -46.5   -404.1   -1.8   77,992   +13.3/+10.2 80,612
+run 19's flow, seed 2                 914      -22.7   -89.8    -1.8   73,574   -          -
+routability mode, seed 1              772      -43.3   -127.6   -7.2   75,439   +13.2/+11.5 78,684
+routability mode, seed 2              877      -117.4  -421.6   -19.9  74,420   +5.2/+6.8  78,523
+routability mode and the route's      890      -14.8   -38.7    -13.4  75,254   -          -
+25% derate given to the placer, seed 1
+routability mode and the mux boxes    1,925    -74.9   -1,504.2 0.0    78,537   -          -
+of trial D, seed 1
+===================================== ======== ======= ======== ====== ======== ========== ========
+
+In the routability mode the overflow left lies where run 19's does (434 of the 772 tracks
+at x = 480 to 520 um, 733 at y = 100 to 150 um), at 112% of what detailed routing can fill
+at its tightest gcell (483, 107 um). With the mux boxes of trial D the middle of the hub
+(x = 440 to 560 um) kept 612 tracks and the east mouth took 963 (x = 640 to 720 um). Seed 2's ECO ended
+8 ps short of seed 1's in setup, at the L2 port (``u_l2_port.u_land_gate`` enable and
+``l2_req_data`` outputs), and was not signed off; seed 1's ECO was not signed off either.
+
+The mode cut the overflow 3.4 times on seed 1 of this flow, but on seed 2 it gave 877
+tracks against the flow's own 914, with 95 ps worse setup at global route, and on run 13
+it had tripled the overflow. What it gains therefore comes from the draw more than from
+the mode, as with the seeds of trial D above, and it was not taken into the flow. No draw
+of any trial has come below 643 tracks (run 16's flow, seed 2); the cause stays the one
+traced above: the 2,048 return bits end in the middle of the hub, and the cut they cross
+there is the spine's 40 um unless the muxes stand in a taller region. The flow's seed 2 was run
+to global route only.
+
+The figures by place are sums of each run's congestion report
+(reports/global_route.congestion.rpt) in bins of 40 um in x and 25 um in y, by
+``scripts/congestion_bins.py``.
