@@ -204,7 +204,8 @@ covers a case yet, the last column says so.
        cannot raise without their setup, as the window foretold. The ECO
        buffers the bank inputs and register inputs left under their hold
        margins, and top run 16 passes sign-off's slack (setup +6.2 ps,
-       hold +4.5 ps) and flat timing (+6.1 and +4.0 ps) at that latency
+       hold +4.5 ps) and flat timing (+6.1 and +4.0 ps) at that latency;
+       run 19 passes both with +1.9 (+1.8 flat) and +1.0 ps
        (runs/top-closure.rst)
    * - CR-2
      - Sign-off gives the static drop as a share of the typical 0.70 V
@@ -261,5 +262,9 @@ covers a case yet, the last column says so.
      - The bank's outline stays frozen. The utilization miss is worked
        down by reducing the growth from synthesis to routing, or stays
        listed.
-     - open: the routed ECO layout of the bank is at 69.8% (70.8% before
-       the rules' estimates, runs/top-closure.rst), a listed miss
+     - closed on run 19 (commit 34b1fd9): with the SRAMs' clocks fed
+       higher up the bank's tree, the kit's hold buffers, the chains
+       regrouped by clock leaf and slack given back for area, the routed
+       ECO layout of the bank is at 66.7% in the own target check, in the
+       frozen outline, and the bank's whole sign-off gives SIGNOFF PASS
+       (runs/bank-utilization.rst; runs/top-closure.rst, Run 19)

@@ -86,3 +86,13 @@ bank-util-8t,texture_bank,18b3b2b,eco,12.0,0.0,11.1,543,0,3541.0,67.5,bank-utili
 top-closure-17,texture_cache,18b3b2b,eco,13.3,0.0,8.0,3348,0,12443.1,52.1,bank-utilization.rst,top on the patched bank; whole sign-off hold -0.055 ps at one hub scan input (FF); run stopped by a full disk before clocks/sdc/ir/levels; not kept
 ci-trial-11,all,a6abf35,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 23 min; the routed top repeated run 16 exactly
 top-closure-18,texture_cache,d07dad6,eco,13.3,0.0,10.2,,0,,,bank-utilization.rst,patched bank and the top ECO's end margin at 12 ps (uncommitted); 1072 register inputs buffered; signoff --only slack passes (setup +1.9 ps / hold +1.0 ps); no whole run
+ci-trial-12,all,34b1fd9,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME passed in 59 min beside a clean make -k signoff and three trial runs; both routed levels repeated run 19 exactly
+top-rd-1,texture_cache,34b1fd9,global_route,-43.3,-127.6,-7.2,772,,,,top-overflow.rst,routability-driven global placement seed 1 (trial; not in the flow); 75439 cells at global route
+top-rd-1,texture_cache,34b1fd9,eco,13.2,0.0,11.5,1006,0,12242.0,52.0,top-overflow.rst,routability-driven global placement seed 1 (trial); 78684 cells; ECO overflow from its last incremental route; not signed off
+top-rd-2,texture_cache,34b1fd9,global_route,-117.4,-421.6,-19.9,877,,,,top-overflow.rst,routability-driven global placement seed 2 (trial); 74420 cells at global route
+top-rd-2,texture_cache,34b1fd9,eco,5.2,0.0,6.8,1163,0,12246.7,52.0,top-overflow.rst,routability-driven global placement seed 2 (trial); 78523 cells; worst at the L2 port; not signed off
+top-rd-3,texture_cache,34b1fd9,global_route,-14.8,-38.7,-13.4,890,,,,top-overflow.rst,routability-driven placement with the route's 25% derate given to the placer; seed 1 (trial)
+top-rd-d,texture_cache,34b1fd9,global_route,-74.9,-1504.2,0.0,1925,,,,top-overflow.rst,routability-driven placement with the mux boxes of trial D; seed 1 (trial)
+top-seed-2,texture_cache,34b1fd9,global_route,-22.7,-89.8,-1.8,914,,,,top-overflow.rst,run 19's flow with placement seed 2 (trial); 73574 cells at global route
+bank-run-19,texture_bank,34b1fd9,eco,12.0,0.0,11.1,543,0,3541.0,67.5,top-closure.rst,clean make -k signoff of 34b1fd9; bank whole sign-off SIGNOFF PASS (setup +13.9 ps / hold +10.1 ps; 55.28 mW; drop 4.68 / 4.78 mV); target check 66.7%
+top-closure-19,texture_cache,34b1fd9,eco,13.3,0.0,10.2,2638,0,12514.6,52.1,top-closure.rst,clean make -k signoff of 34b1fd9; overflow at global route (ECO's last incremental route reports 1); 80612 cells; top whole sign-off setup +1.9 ps / hold +1.0 ps; drop 11.7 / 12.2 mV; flat timing +1.8 / +1.0 ps

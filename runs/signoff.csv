@@ -4,18 +4,18 @@ texture_bank,bench_lines_per_cycle,3.542
 texture_bank,bench_lines_per_cycle_footprint,2.324
 texture_bank,bench_lines_per_cycle_random,2.776
 texture_bank,bench_max_hit_latency,11
-texture_bank,cell_area_um2,3791.94
+texture_bank,cell_area_um2,3473.35
 texture_bank,core_area_um2,14173.2
 texture_bank,die_area_um2,14250.6
 texture_bank,excepted_endpoints,0
 texture_bank,exceptions,2
-texture_bank,hold_slack_ns,0.007117
+texture_bank,hold_slack_ns,0.010145
 texture_bank,period_ns,0.69
-texture_bank,power_mw,55.978
-texture_bank,setup_slack_ns,0.011124
+texture_bank,power_mw,55.2845
+texture_bank,setup_slack_ns,0.013885
 texture_bank,synth_cells,20917
 texture_bank,timed_endpoints,17166
-texture_bank,wire_length_um,225986
+texture_bank,wire_length_um,220677
 texture_cache,bench_cycles,15001
 texture_cache,bench_lines_per_cycle,3.542
 texture_cache,bench_lines_per_cycle_footprint,2.324
