@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x28 = 0.5
 macro_mw.fakeram7_64x21 = 0.4
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 143.424 x 99.36 um
+max = 14251

@@ -15,19 +15,25 @@ set block [ord::get_db_block]
 # block M1 to M4, so every wire between the lookup logic and a pin channel runs through the
 # band under an inner macro. About 330 such nets cross each inner macro, and a 6.72 um band
 # overflowed on M2 to M4. The two rows at the south edge are left out of the core, so the
-# M5 straps stop short of the pins. The width gives 63% utilization of the core by the
-# synthesized cells and the macros.
+# M5 straps stop short of the pins. The outline was frozen with the RTL, and every bank pin
+# and the top's bank columns follow from it, so the run stops when the synthesized cells
+# and the macros take more than 63% of it.
+set width 143.424
 set height 99.36
 set core_bottom 0.54
 set grid 0.432                  ;# a multiple of the 0.054 um site and the 0.048 um M5 pitch
+set utilization_target 0.63
 
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set width [expr {ceil($area / 0.63 / ($height - $core_bottom) / $grid) * $grid}]
-puts "floorplan: [format %.1f $area] um2 of cells and macros, outline [format %.3f $width] x $height um"
+set utilization [expr {$area / ($width * $height)}]
+puts "floorplan: [format %.1f $area] um2 of cells and macros, [format %.2f [expr {100 * $utilization}]]% of the $width x $height um outline"
+if {$utilization > $utilization_target} {
+    error "floorplan: the cells and macros take [format %.2f [expr {100 * $utilization}]]% of the frozen outline, more than [expr {100 * $utilization_target}]%"
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_bottom $width $height] \
     -site asap7sc7p5t
