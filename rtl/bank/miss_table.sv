@@ -144,16 +144,44 @@ module miss_table (
   assign matchable = active & ~draining & ~marked & ~{16{cfg_invalidate}};
 
   // WAY RETRY
+  // The entries that wait for a way of the freed set take it in the order in which they
+  // were allocated. later[a][b] (a < b) is set when entry a was allocated after entry b:
+  // an allocation sets its own row and clears its own column, and nothing else writes
+  // them. Only entries that are both waiting are compared, and both were allocated since
+  // the reset, so the bits need no reset.
   logic [15:0] waiting;
+  logic [15:0] waits_behind;
   logic [15:0] retry_pick;
+  logic        later [16][16];
+
+  for (genvar a = 0; a < 16; a++) begin : g_age_row
+    for (genvar b = a + 1; b < 16; b++) begin : g_age_bit
+      logic later_q;
+
+      always_ff @(posedge clk) begin
+        if (alloc_entry[a]) later_q <= 1'b1;
+        else if (alloc_entry[b]) later_q <= 1'b0;
+      end
+
+      assign later[a][b] = later_q;
+      assign later[b][a] = ~later_q;
+    end
+    assign later[a][a] = 1'b0;
+  end
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       waiting[e] = (state[e] == WAIT_WAY) && (entry_set[e] == unpin_set);
     end
+    for (int e = 0; e < 16; e++) begin
+      waits_behind[e] = 1'b0;
+      for (int o = 0; o < 16; o++) begin
+        if (o != e && waiting[o] && later[e][o]) waits_behind[e] = 1'b1;
+      end
+    end
   end
 
-  assign retry_pick = waiting & ~(waiting - 16'd1) & {16{unpin_valid}};
+  assign retry_pick = waiting & ~waits_behind & {16{unpin_valid}};
   assign retry_take = |retry_pick;
   assign retry_set = unpin_set;
   assign retry_way = unpin_way;
@@ -430,6 +458,10 @@ module miss_table (
   a_join_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (joined & ~active) == 16'b0)
     else $error("waiter joins a free miss entry");
+
+  a_retry_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $onehot0(retry_pick) && (unpin_valid && waiting != 16'b0 -> retry_pick != 16'b0))
+    else $error("way retry picks no entry or more than one among the waiting entries");
 
   a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_count == 5'($countones(~active)))

@@ -2,6 +2,7 @@
 module apb_regs (
   input  logic        apb_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,          // the APB reset at the port, read by the assertions alone
 
   // APB
   input  logic        apb_psel,
@@ -161,7 +162,9 @@ module apb_regs (
 
   // ASSERTIONS
   // Checked only once the reset has been held for 2 cycles, because gate-level runs start from
-  // random states, and a random reset pipeline can let a short reset through first.
+  // random states, and a random reset pipeline can let a short reset through first. They stop
+  // when the APB reset falls at the port: the master is then in reset, while this side takes
+  // the reset 3 apb_clk cycles later and may still complete an access.
   bit reset_seen = 1'b0;
   int unsigned reset_cycles = 0;
 
@@ -172,16 +175,16 @@ module apb_regs (
 
   // Sampled mid-cycle: pready rises at the edge that ends the setup phase, before
   // the master raises penable for the access phase.
-  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  a_complete_in_access_phase: assert property (@(negedge apb_clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1 || !reset_seen)
     apb_pready |-> apb_psel && apb_penable);
 
-  a_one_completion: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  a_one_completion: assert property (@(posedge apb_clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1 || !reset_seen)
     apb_pready |=> !apb_pready);
 
-  a_request_after_release: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  a_request_after_release: assert property (@(posedge apb_clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1 || !reset_seen)
     $rose(req_q) |-> !$past(ack_sync));
 
-  a_held_under_request: assert property (@(posedge apb_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  a_held_under_request: assert property (@(posedge apb_clk) disable iff (port_rst_n !== 1'b1 || rst_n !== 1'b1 || !reset_seen)
     req_q && $past(req_q) |-> $stable({write_q, index_q, control_q}));
 
 endmodule

@@ -200,16 +200,12 @@ module core_regs (
       active_q <= 1'b0;
       invalidate_q <= 1'b0;
       invalidate_track_q <= 2'd0;
-      rdata_q <= 32'd0;
     end else begin
       if (!req_sync) begin
         armed_q <= 1'b1;
       end
       invalidate_q <= start_invalidate;
       invalidate_track_q <= {invalidate_track_q[0], invalidate_q};
-      if (start) begin
-        rdata_q <= apb_write ? 32'd0 : read_value;
-      end
       if (start_invalidate) begin
         active_q <= 1'b1;
       end else if (invalidate_track_q[1]) begin
@@ -220,6 +216,15 @@ module core_regs (
       end else if (!req_sync) begin
         ack_q <= 1'b0;
       end
+    end
+  end
+
+  // The read data stay out of the core reset: a reset that clears the acknowledge still
+  // finds its earlier high level in the APB side's synchronizer, and the APB side then
+  // takes these data. They are written only when an access starts outside the reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && start) begin
+      rdata_q <= apb_write ? 32'd0 : read_value;
     end
   end
 

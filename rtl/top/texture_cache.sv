@@ -876,6 +876,7 @@ module texture_cache (
   apb_regs u_apb_regs (
     .apb_clk     (apb_clk),
     .rst_n       (apb_domain_rst_n),
+    .port_rst_n  (apb_rst_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
