@@ -187,14 +187,16 @@ Both resets are active low and asynchronous at the port. Every register has
 a synchronous reset, because the kit's scan flops have none, so both clocks
 must run while their reset is low.
 
-1. Hold ``rst_n`` and ``apb_rst_n`` low with both clocks running. The
-   testbench holds them for 24 ``clk`` cycles at power-up.
-2. Release ``rst_n``. The core leaves reset 4 cycles later, through a
-   two-flop synchronizer, a relay register and one copy register for each
-   region. The first slot is announced open at most 24 cycles after the rise.
-3. Release ``apb_rst_n``, which takes 3 ``apb_clk`` cycles. Core registers
-   answer ``apb_pslverr`` until 64 ``clk`` cycles and 3 ``apb_clk`` cycles
-   after ``rst_n`` rose.
+1. Hold ``rst_n`` and ``apb_rst_n`` low with both clocks running, for at
+   least the pulse widths of the Interface (Resets). The testbench holds
+   them for 24 ``clk`` cycles at power-up.
+2. Release ``rst_n``. The core leaves reset through a two-flop
+   synchronizer, a relay register and one copy register for each region.
+3. Release ``apb_rst_n``. The APB side leaves reset through a two-flop
+   synchronizer and one copy register.
+
+The Interface (Resets) gives when each reset takes hold and ends, when the
+first slot opens, and the cycles of each effect in the table below.
 
 ``rst_n`` also resets the SMs' L1 interfaces and this cluster's port on the
 L2, and every credit counter starts at its agreed depth on both sides (12
@@ -204,16 +206,15 @@ a reset.
 ============== ==================================================================
 reset alone    seen at the ports
 ============== ==================================================================
-``rst_n``      From the fifth cycle after the fall until at least 16 cycles after
-               the rise every slot is announced closed (``smK_req_open[3]`` low),
-               no block is returned, ``l2_req_valid`` is low and no
-               ``l2_rsp_credit`` is raised. APB accesses to core registers
-               complete at once with ``apb_pslverr``, and an access that the
-               reset cuts completes with ``apb_pslverr``. ID still reads.
-``apb_rst_n``  The APB registers and any access in progress are cleared
-               (``apb_pready`` and ``apb_pslverr`` low). SM and L2 traffic and
-               the core registers are not disturbed. An access started in the
-               first ``apb_clk`` cycle after the rise completes normally.
+``rst_n``      Every slot is announced closed (``smK_req_open[3]`` low), no
+               block is returned, ``l2_req_valid`` is low and no
+               ``l2_rsp_credit`` is raised, and APB accesses to core registers
+               answer ``apb_pslverr``. ID still reads.
+``apb_rst_n``  The APB registers are cleared, and ``apb_pready`` and
+               ``apb_pslverr`` stay low until the APB side leaves reset. An
+               access in progress when the reset falls may still complete
+               first (Interface, Resets). SM and L2 traffic and the core
+               registers are not disturbed.
 ============== ==================================================================
 
 Ports and budgets

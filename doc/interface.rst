@@ -224,11 +224,13 @@ order of one bank's own requests, and the cycle in which a miss reaches
 ``l2_req_valid`` are free.
 
 The agreed L2 figures are a round trip of 150 cycles from ``l2_req_valid``
-and ``l2_req_ready`` to ``l2_rsp_valid``, and a credit loop, from a return
-leaving the L2 to its credit arriving back, of at most 40 cycles, with a
-flight of at most 16 cycles in each direction. Sixteen credits sustain 0.4
-returns a cycle over that loop, against the 0.32 that 3.2 lines a cycle
-needs at 10% misses.
+and ``l2_req_ready`` to ``l2_rsp_valid``, and a flight of at most 16 cycles
+in each direction. The credit loop runs from a return leaving the L2 to its
+credit arriving back. The cache holds a return at most 8 cycles while its
+bank takes blocks, so the loop is then at most 40 cycles. A return queued
+behind others for the same bank waits for them. Sixteen credits sustain 0.4
+returns a cycle over a 40-cycle loop, against the 0.32 that 3.2 lines a
+cycle needs at 10% misses.
 
 ``rst_n`` resets this cluster's port on the L2 too, which drops the
 cluster's outstanding requests, so no return of a request from before the
@@ -283,15 +285,26 @@ offset  name         acc  contents
 0x024   ILLEGAL      R    requests with an illegal format
 ======= ============ ==== =========================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset. ID is
-answered in the APB domain with ``pready`` in the first access cycle. Every
-other register lives in the core domain: the access is passed to it by a
-request and acknowledge handshake, and ``pready`` rises when the
+Bits that the table does not name read as 0, and ERROR reads as 0 while
+bit 31 is 0. A write to a read-only register completes without ``pslverr``
+and changes nothing. A CONTROL write with bit 0 clear has no effect. Of two
+illegal requests accepted in the same cycle, ERROR records the one of the
+lower SM number.
+
+Counters are 32 bits, wrap, and are cleared by the core reset. At idle they
+are exact. During traffic a counter may count an event up to 40 clk cycles
+before or after it shows at the ports (the request's acceptance, or beat 0
+of the fill return for FILLS). L2_REQUESTS counts a request when its bank
+passes it to the L2 port, which can be earlier than its handshake on
+``l2_req_valid`` and ``l2_req_ready``.
+
+ID is answered in the APB domain with ``pready`` in the first access cycle.
+Every other register lives in the core domain: the access is passed to it by
+a request and acknowledge handshake, and ``pready`` rises when the
 acknowledge has come back, a few ``apb_clk`` cycles later. A write to
-CONTROL completes only after every bank has applied the invalidate. While
-the core is in reset, an access to a core register completes in the first
-access cycle with ``pslverr``. An access to any other offset completes at
-once with ``pslverr``.
+CONTROL completes only after every bank has applied the invalidate. Around a
+core reset, core registers answer as given under Resets. An access to any
+other offset completes at once with ``pslverr``.
 
 Invalidate
 ~~~~~~~~~~
@@ -302,34 +315,43 @@ to the waiters it has, but it takes no new waiter and its line is left
 invalid. A request accepted after the CONTROL write has completed therefore
 never returns texels read from the L2 before that write. A request accepted
 before it may see either. STATUS bit 0 stays high until every marked entry
-has served its last waiter.
+has moved its last waiter into a fill buffer.
 
 Resets
 ~~~~~~
 
-Both resets are asserted asynchronously and leave reset through
-synchronizers of their own domain.
+Either reset may fall at any time. Each is synchronized in its own domain
+and takes hold 4 clk cycles (``rst_n``) or 3 ``apb_clk`` cycles
+(``apb_rst_n``) after it falls. ``rst_n`` must stay low for at least 6 clk
+cycles and ``apb_rst_n`` for at least 3 ``apb_clk`` cycles, each with its
+clock running.
 
 *Core reset alone* (``rst_n`` low) clears every register of the core
 domain: miss tables, valid bits, counters and credits (to 12 for each SM).
-The reset passes a synchronizer and a register pipeline, so it takes hold
-inside the core 4 cycles after ``rst_n`` falls and ends 4 cycles after it
-rises. From the fifth cycle after ``rst_n`` falls until at least 16 cycles
-after it rises, every slot is announced closed, no block is returned,
+The core leaves reset 4 cycles after ``rst_n`` rises. From the fifth
+cycle after ``rst_n`` falls until at least 16 cycles after it rises, every
+slot is announced closed, no block is returned,
 ``l2_req_valid`` is low and no ``l2_rsp_credit`` is raised. The partners
 are reset by the same ``rst_n`` and ignore the cache's ports while it is
 low. The first slot is announced open at most 24 cycles after ``rst_n``
 rises; a request may be presented in it and is served normally.
 
-From 4 ``apb_clk`` cycles after ``rst_n`` falls until 64 ``clk`` cycles and
-3 ``apb_clk`` cycles after it rises, an access to a core register answers
-with ``pslverr`` at once. Outside these windows it is served normally, and
-an access that a core reset cuts completes with ``pslverr``.
+An access to a core register is judged by the ``apb_clk`` edge that ends
+its setup phase. From 4 ``apb_clk`` cycles after ``rst_n`` falls until 51
+clk cycles and one ``apb_clk`` cycle after it rises, it answers with
+``pslverr`` at once. From 52 clk cycles and 3 ``apb_clk`` cycles after the
+rise it is served normally. An access in progress when ``rst_n`` falls, or
+judged between these times, is served with the register's value or answers
+with ``pslverr``.
 
 *APB reset alone* (``apb_rst_n`` low) clears the APB domain's registers and
-any access in progress, and does not disturb traffic or the core registers.
-An access started in the first ``apb_clk`` cycle after it completes
-normally.
+does not disturb traffic or the core registers. From 4 ``apb_clk`` cycles
+after ``apb_rst_n`` falls until the APB side has left reset, ``apb_pready``
+and ``apb_pslverr`` are low. An access in progress before then may still
+complete, and ``apb_pready`` can then rise after ``apb_psel`` has fallen.
+An access started in the first ``apb_clk`` cycle after the rise completes
+normally. It waits until the APB side has left reset, 3 ``apb_clk`` cycles
+after the rise.
 
 Replacement
 -----------
@@ -347,8 +369,9 @@ set, whatever their valid bits:
   ``p2``.
 
 A hit on way ``w`` (two bits ``w1 w0``), and the tag write of a fill into
-way ``w``, set ``p0`` to ``~w1``, and ``p1`` (when ``w1`` is 0) or ``p2``
-(when ``w1`` is 1) to ``~w0``. Fill returns and illegal requests change
+way ``w`` (also a marked entry's, whose line is left invalid), set ``p0``
+to ``~w1``, and ``p1`` (when ``w1`` is 0) or ``p2`` (when ``w1`` is 1) to
+``~w0``. Fill returns and illegal requests change
 nothing. A victim choice sees the bits as they were after every hit
 compared at least two slots of its bank earlier and every tag write
 finished before its own tag read, so the order of choices is exact only
@@ -395,8 +418,9 @@ line filled, waiters still draining            A tag hit takes priority over a m
 invalidate during fills                        See Invalidate. A request after the invalidate allocates a new
                                                entry for the same block, beside the marked one.
 all ways of a set pinned                       The miss takes an entry with no victim and sends its L2
-                                               request when a way of that set is freed; entries waiting so
-                                               take freed ways in entry order.
+                                               request when a way of that set is freed. Entries waiting so
+                                               take freed ways in the order in which they were
+                                               allocated.
 request for a closed slot or another bank      Never accepted; the slot goes unused.
 bank on hold                                   Slots for that bank are announced closed until the hold
                                                falls.
@@ -459,6 +483,7 @@ port                   dir   meaning
 A bank sends a fill return for SM k only in a slot with ``slot_permit``
 high, ``slot_sm`` equal to k and ``req_valid`` low. It raises
 ``req_hold`` while 6 or fewer miss entries, or 6 or fewer waiter records,
-are free: a request can meet the table up to 6 slots after the hold was
-decided (see the plan), so no accepted request ever finds either table
-full.
+are free. A request can meet the table up to 6 slots after the hold was
+decided (Plan, Hold reserve), so no accepted request finds either table
+full. A waiter record is freed as its waiter moves into a fill buffer, and
+a miss entry and its mark are freed with the entry's last record.
