@@ -207,9 +207,11 @@ the L1 to drain its buffer.
 
 *L2 returns.* At 3.2 lines a cycle and 10% misses the L2 must return 0.32
 blocks a cycle. The credit loop runs from a return leaving the L2 to its
-credit arriving back there: two flights of at most 16 cycles and up to 8
-cycles in the return buffer and the port, so at most 40 cycles. Sixteen
-credits sustain 16 / 40 = 0.4 blocks a cycle. Eight would sustain only 0.2.
+credit arriving back there, over two flights of at most 16 cycles. The
+cache holds a return at most 8 cycles while its bank takes blocks, so the
+loop is then at most 40 cycles. A return queued behind others for the same
+bank waits for them. Sixteen credits sustain 16 / 40 = 0.4 blocks a cycle.
+Eight would sustain only 0.2.
 
 Throughput
 ----------
