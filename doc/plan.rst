@@ -116,8 +116,9 @@ lines        4 x fakeram_256x128     line (set, way) at ``{set, way}``, macro q
 waiters      1 x fakeram7_64x21      records ``{valid, sm, id, next}``
 ============ ======================= ==========================================
 
-Valid bits (256), the pseudo-LRU trees (64 x 3), the 16 miss entries, the
-free-record bitmap and the fill buffers are flip-flops.
+Valid bits (256), the pseudo-LRU trees (64 x 3), the 16 miss entries with
+their 120 age bits, the free-record bitmap and the fill buffers are
+flip-flops.
 
 Every macro is single-ported and takes one access a cycle, so accesses are
 fixed to the two phases of a slot. Phase A is the slot's first cycle as the
@@ -147,8 +148,11 @@ victim is the pseudo-LRU choice among the unpinned ways of the set, and its
 valid bit is cleared at once. When all four ways are pinned the entry waits
 with no victim. Because a way is freed only when the last fill return of
 its line has read it, the entries waiting for that set are retried in the
-next phase B cycle, lowest index first, and the one that gets the way sends
-its L2 request.
+next phase B cycle. They are served in the order of their allocation, and
+the one that gets the way sends its L2 request. Allocation takes the lowest
+free entry, so an index says nothing of age. The age is kept in one bit for
+each pair of entries (120 in all), set on an entry's allocation and cleared
+on a later one's.
 
 *Fill.* The raw block is decoded in two halves, one in each pin channel
 between facing data macros, each computing its palette itself. The half in
