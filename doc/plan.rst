@@ -234,31 +234,35 @@ clock        period    reaches
 
 The two clocks are asynchronous. Control bits cross through two-flop
 synchronizers, and the register data cross only while held still under a
-synchronized request or acknowledge. ``clk`` enters on the east edge and
-runs on a trunk to the hub and then along the spine; the top's tree is
-balanced against the banks' insertion delay at their ``clk`` pins, and the
+synchronized request or acknowledge. ``clk`` enters on M5 at the middle
+of the north edge, above the hub (Pin order, Clock pin). At each level the
 registers on every port path must lie within 30 ps of the mean arrival.
 
-The bank's tree is built by the tree builder from its south-edge pin, with
-BUFx12 buffers and a BUFx16f root; its registers lie 355 ps behind the pin
-at the slow corner (25 ps of spread) and 214 ps at the fast corner. The
-top's ``clk`` tree is built in three parts:
+Every clock buffer of both levels is SLVT. The bank's tree is built by the
+tree builder from its south-edge pin, of BUFx16f with leaves from BUFx6f
+to BUFx12f sized by their load. Each SRAM's leaf buffer is fed four levels
+higher up, so the SRAMs clock 50 to 95 ps ahead of the registers' mean at
+the slow corner. The bank's port registers lie 171.5 ps behind the pin at
+the slow corner, 116.3 ps at the fast corner and 134.9 ps at the typical
+corner (Runs, the bank's utilization, trial 5, whose ECO and sign-off
+figures the bank of top run 19 repeats).
 
-- a trunk of BUFx16f repeaters, at most 100 um apart, from the pin along
-  the middle of the spine to the hub
-- a branch of plain buffers from the hub to the eight ``clk`` pins,
-  symmetric about the hub, with a tap at each bank column that drives its
-  north and south bank
-- the register tree from a root at the hub, built by the tree builder
-  after each clock gate's own tree
+The top's ``clk`` tree is built in three parts:
 
-The branch and the register root share the trunk. The side that arrives
-early is delayed at the hub by buffer pads until the banks' registers,
-reckoned as the middle of the clock tree paths of the bank's slow view,
-and the top's registers meet at the slow corner (Runs, the top's clock
-tree). The farthest bank column is 910 um from the pin, so its registers
-cannot be reached in less than about 670 ps at the slow corner, and the
-top's latency is about 890 ps after routing.
+- a trunk of BUFx16f from the pin down to the spine at the hub
+- a branch of plain BUFx16f buffers from the hub to the eight ``clk`` pins,
+  symmetric about the hub, with repeaters at most 150 um apart along the
+  spine to the middle of each half and a tap at each bank column that
+  drives its north and south bank
+- the register tree from a root at the hub, of BUFx16f, built by the tree
+  builder after each clock gate's own tree
+
+The branch and the register root share the trunk, so the early and late
+derates part them only behind the hub. The root that arrives early is
+delayed at the hub by BUFx4 pads until the banks' port registers, reached
+through the bank's extracted latency, and the top's registers meet at the
+fast corner, where hold is decided. Both trees are of one cell family, so
+they scale alike to the slow corner, where setup is checked.
 
 In the ``func`` mode both clocks run at speed. In ``shift`` both run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, every clock gate is open,
@@ -356,13 +360,9 @@ estimate of 450 ps. The SM inputs open below 817 ps.
 We set the target for the registers' mean latency at 450 ps at the slow
 corner (about 315 ps at the fast corner). With the clock pin at the middle
 of the north edge, about 560 um of route reach the farthest bank's clk pin.
-Scaled from the trial's 526 ps over 910 um, that is roughly 320 ps to the
-pin, and the bank's SLVT tree adds 204 ps, so the target needs about
-80 ps more from the branch or the bank's tree. Part of today's miss is
-hold delay beyond need: sm1's ready register, the worst end at -134.9 ps,
-keeps 73.7 ps of hold slack at the fast corner. Hold was repaired in part
-on the global route's estimates, which put the clock 125 ps later and
-spread it by 194 ps (Runs, the top's global and detailed route).
+The hand-off views of top run 11 meet the target (Integration notes,
+Clocks). The insertion delay of top run 19 has not been taken from its
+views.
 
 Resets
 ------
@@ -532,13 +532,10 @@ pin. The floorplan script writes the order of each edge into the build's
 reports (pins_north, pins_south, pins_east), from which the Pin order
 document is made for the SM and L2 owners.
 
-``clk`` is being moved from the east edge to the middle of the north edge
-(494.1 um), in the 38 um gap between the pin groups of SM1 and SM2 above
-the hub. The route to the farthest bank's ``clk`` pin is then about 560 um
-instead of about 930 um. The position is a proposal, issued with the pin
-order for agreement with the cluster's clock owner (Design review, CR-3),
-and every layout recorded in the runs so far has ``clk`` on the east edge,
-at 124.4 um.
+``clk`` is placed on M5 at the middle of the north edge (494.124 um), in
+the 38 um gap between the pin groups of SM1 and SM2 above the hub. Its
+position is issued with the pin order for agreement with the cluster's
+clock owner (Pin order, Clock pin).
 
 These figures are from the top's floorplan report (``make floorplan-top``)
 on the frozen RTL. Every top run since top-place-7 (commit 810b65d), the
