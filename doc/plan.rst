@@ -410,15 +410,16 @@ pins, hold, fill and events, the L2 request and return, and the high half
 of the return data under the east channel. The same pins serve the south
 row, which is the mirror (MX) of the north row.
 
-The bank's width comes from its synthesized cells and macros at 63%
-utilization, and its height from the data macros and the band below them:
+The bank's outline is frozen with the RTL at 143.424 x 99.36 um
+(14,251 um2). The floorplan takes it and stops when the synthesized cells
+and macros take more than 63% of it.
 
 =================== =================== ============================================
 figure              value               from
 =================== =================== ============================================
 height              99.36 um            84 um macros, 15.36 um band at the spine
-width               143.424 um          8,927.9 um2 of cells and macros / 0.63 /
-                                        98.82 um of rows, on a 0.432 um grid
+width               143.424 um          frozen with the RTL, on a 0.432 um grid
+cells and macros    8,784.2 um2         synthesis of commit 7b342e4 (Liberty area)
 macro area          6,031 um2           4 x 1,404 + 4 x 87.8 + 61.7
 pin channels        17.41 um each       x 16.72 to 34.13 and 109.17 to 126.58
 lookup area         41.60 um            x 50.85 to 92.45
@@ -431,8 +432,8 @@ and the route failed. The band was raised to 15.36 um, each decoder half is
 held in its channel during global placement, and the band under the inner
 macros is kept at 30% density; about 330 nets still cross, because
 synthesis shares the palette logic of the two halves (Runs, the bank's
-band under the inner macros). The figures are those of the bank's
-floorplan stage (``make floorplan-bank``) on the frozen RTL.
+band under the inner macros). The channel and lookup figures are those of
+the bank's floorplan stage (``make floorplan-bank``).
 
 *Top.* Two bank rows flank the spine, with a pin strip along the north and
 south edges. The floorplan takes a 40 um spine and 4 um strips and rounds
@@ -553,7 +554,7 @@ level       width (um)  height (um) area (um2)   from
 =========== =========== =========== ============ ===================================
 top die     988.2       247.05      244,134.8    two bank rows, 40 um spine, 4 um
                                                  pin strips, 4:1
-bank        143.424     99.36       14,250.6     cells and macros at 63% of the area
+bank        143.424     99.36       14,250.6     fixed with the RTL (Floorplan, Bank)
 =========== =========== =========== ============ ===================================
 
 A later RTL change needs a reason from a report, a review or a failing
