@@ -815,7 +815,7 @@ reset. It has twelve runs:
 run          what it checks
 ============ =================================================================
 latency      a hit on each of the 64 SM-bank pairs, exactly 11 cycles
-workload     the sustained texture walk (``FIGURE lines_per_cycle``,
+workload     a fixed sequence of spans (``FIGURE lines_per_cycle``,
              ``FIGURE max_hit_latency``), then random banks and 2D footprints
 formats      hand-worked blocks, edge endpoints, both palette orders, one
              index in five formats, blocks one tag bit apart
@@ -832,6 +832,13 @@ rules        L1s that present in closed slots, for other banks and late
 starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
 replacement  the pseudo-LRU rule and pinning by waiting fill returns
 ============ =================================================================
+
+The throughput of 3.2 lines a cycle is judged on the texture walk of the
+throughput note (Workloads). The workload run's fixed sequence, in which
+each SM reads ten spans that other SMs fetched two or three steps earlier,
+is not that walk. It measured 3.542 lines a cycle in both whole sign-off
+runs of top run 19 (commit 34b1fd9). That figure is to be replaced by the
+workload run's figure on the texture walk.
 
 The bank is tested where it stands, through the top. Sign-off runs the
 bench, its coverage (90% of lines and branches) and its mutants at both

@@ -45,13 +45,18 @@ Workloads
 
 The L1 holds up to 8 misses not yet presented and presents the oldest one
 for the announced bank. It does not send a second miss for a block it has
-in flight.
+in flight, keeps at most 24 requests outstanding and raises its return
+credit two cycles after beat 1. The L2 answers 150 cycles after the
+request, with 16 credits and flights of 16 cycles each way. A table below
+that varies one of these figures says so.
 
 * *Texture walk.* Each SM walks spans of eight blocks of a block-linear
   texture in bank order. A span is new with probability 0.08, and then all
   eight blocks miss. Otherwise it is one of the SM's last eight spans, or
   with probability 0.05 one of a neighbour's, which can merge into the
-  neighbour's fetch. This gives 10% misses and merges.
+  neighbour's fetch. This gives 10% misses and merges. The walk with the
+  L1 and L2 figures above is the workload on which the cache must return
+  3.2 lines a cycle.
 * *Random banks.* Each request draws its bank. Its block is new with
   probability 0.08, otherwise a block used before on that bank.
 * *2D footprints.* Footprints of 1x1 to 2x2 blocks inside a tile of 4x2
