@@ -116,8 +116,9 @@ lines        4 x fakeram_256x128     line (set, way) at ``{set, way}``, macro q
 waiters      1 x fakeram7_64x21      records ``{valid, sm, id, next}``
 ============ ======================= ==========================================
 
-Valid bits (256), the pseudo-LRU trees (64 x 3), the 16 miss entries, the
-free-record bitmap and the fill buffers are flip-flops.
+Valid bits (256), the pseudo-LRU trees (64 x 3), the 16 miss entries with
+their 120 age bits, the free-record bitmap and the fill buffers are
+flip-flops.
 
 Every macro is single-ported and takes one access a cycle, so accesses are
 fixed to the two phases of a slot. Phase A is the slot's first cycle as the
@@ -147,8 +148,11 @@ victim is the pseudo-LRU choice among the unpinned ways of the set, and its
 valid bit is cleared at once. When all four ways are pinned the entry waits
 with no victim. Because a way is freed only when the last fill return of
 its line has read it, the entries waiting for that set are retried in the
-next phase B cycle, lowest index first, and the one that gets the way sends
-its L2 request.
+next phase B cycle. They are served in the order of their allocation, and
+the one that gets the way sends its L2 request. Allocation takes the lowest
+free entry, so an index says nothing of age. The age is kept in one bit for
+each pair of entries (120 in all), set on an entry's allocation and cleared
+on a later one's.
 
 *Fill.* The raw block is decoded in two halves, one in each pin channel
 between facing data macros, each computing its palette itself. The half in
@@ -207,9 +211,11 @@ the L1 to drain its buffer.
 
 *L2 returns.* At 3.2 lines a cycle and 10% misses the L2 must return 0.32
 blocks a cycle. The credit loop runs from a return leaving the L2 to its
-credit arriving back there: two flights of at most 16 cycles and up to 8
-cycles in the return buffer and the port, so at most 40 cycles. Sixteen
-credits sustain 16 / 40 = 0.4 blocks a cycle. Eight would sustain only 0.2.
+credit arriving back there, over two flights of at most 16 cycles. The
+cache holds a return at most 8 cycles while its bank takes blocks, so the
+loop is then at most 40 cycles. A return queued behind others for the same
+bank waits for them. Sixteen credits sustain 16 / 40 = 0.4 blocks a cycle.
+Eight would sustain only 0.2.
 
 Throughput
 ----------
@@ -228,31 +234,35 @@ clock        period    reaches
 
 The two clocks are asynchronous. Control bits cross through two-flop
 synchronizers, and the register data cross only while held still under a
-synchronized request or acknowledge. ``clk`` enters on the east edge and
-runs on a trunk to the hub and then along the spine; the top's tree is
-balanced against the banks' insertion delay at their ``clk`` pins, and the
+synchronized request or acknowledge. ``clk`` enters on M5 at the middle
+of the north edge, above the hub (Pin order, Clock pin). At each level the
 registers on every port path must lie within 30 ps of the mean arrival.
 
-The bank's tree is built by the tree builder from its south-edge pin, with
-BUFx12 buffers and a BUFx16f root; its registers lie 355 ps behind the pin
-at the slow corner (25 ps of spread) and 214 ps at the fast corner. The
-top's ``clk`` tree is built in three parts:
+Every clock buffer of both levels is SLVT. The bank's tree is built by the
+tree builder from its south-edge pin, of BUFx16f with leaves from BUFx6f
+to BUFx12f sized by their load. Each SRAM's leaf buffer is fed four levels
+higher up, so the SRAMs clock 50 to 95 ps ahead of the registers' mean at
+the slow corner. The bank's port registers lie 171.5 ps behind the pin at
+the slow corner, 116.3 ps at the fast corner and 134.9 ps at the typical
+corner (Runs, the bank's utilization, trial 5, whose ECO and sign-off
+figures the bank of top run 19 repeats).
 
-- a trunk of BUFx16f repeaters, at most 100 um apart, from the pin along
-  the middle of the spine to the hub
-- a branch of plain buffers from the hub to the eight ``clk`` pins,
-  symmetric about the hub, with a tap at each bank column that drives its
-  north and south bank
-- the register tree from a root at the hub, built by the tree builder
-  after each clock gate's own tree
+The top's ``clk`` tree is built in three parts:
 
-The branch and the register root share the trunk. The side that arrives
-early is delayed at the hub by buffer pads until the banks' registers,
-reckoned as the middle of the clock tree paths of the bank's slow view,
-and the top's registers meet at the slow corner (Runs, the top's clock
-tree). The farthest bank column is 910 um from the pin, so its registers
-cannot be reached in less than about 670 ps at the slow corner, and the
-top's latency is about 890 ps after routing.
+- a trunk of BUFx16f from the pin down to the spine at the hub
+- a branch of plain BUFx16f buffers from the hub to the eight ``clk`` pins,
+  symmetric about the hub, with repeaters at most 150 um apart along the
+  spine to the middle of each half and a tap at each bank column that
+  drives its north and south bank
+- the register tree from a root at the hub, of BUFx16f, built by the tree
+  builder after each clock gate's own tree
+
+The branch and the register root share the trunk, so the early and late
+derates part them only behind the hub. The root that arrives early is
+delayed at the hub by BUFx4 pads until the banks' port registers, reached
+through the bank's extracted latency, and the top's registers meet at the
+fast corner, where hold is decided. Both trees are of one cell family, so
+they scale alike to the slow corner, where setup is checked.
 
 In the ``func`` mode both clocks run at speed. In ``shift`` both run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, every clock gate is open,
@@ -350,13 +360,9 @@ estimate of 450 ps. The SM inputs open below 817 ps.
 We set the target for the registers' mean latency at 450 ps at the slow
 corner (about 315 ps at the fast corner). With the clock pin at the middle
 of the north edge, about 560 um of route reach the farthest bank's clk pin.
-Scaled from the trial's 526 ps over 910 um, that is roughly 320 ps to the
-pin, and the bank's SLVT tree adds 204 ps, so the target needs about
-80 ps more from the branch or the bank's tree. Part of today's miss is
-hold delay beyond need: sm1's ready register, the worst end at -134.9 ps,
-keeps 73.7 ps of hold slack at the fast corner. Hold was repaired in part
-on the global route's estimates, which put the clock 125 ps later and
-spread it by 194 ps (Runs, the top's global and detailed route).
+The hand-off views of top run 11 meet the target (Integration notes,
+Clocks). The insertion delay of top run 19 has not been taken from its
+views.
 
 Resets
 ------
@@ -404,15 +410,16 @@ pins, hold, fill and events, the L2 request and return, and the high half
 of the return data under the east channel. The same pins serve the south
 row, which is the mirror (MX) of the north row.
 
-The bank's width comes from its synthesized cells and macros at 63%
-utilization, and its height from the data macros and the band below them:
+The bank's outline is frozen with the RTL at 143.424 x 99.36 um
+(14,251 um2). The floorplan takes it and stops when the synthesized cells
+and macros take more than 63% of it.
 
 =================== =================== ============================================
 figure              value               from
 =================== =================== ============================================
 height              99.36 um            84 um macros, 15.36 um band at the spine
-width               143.424 um          8,927.9 um2 of cells and macros / 0.63 /
-                                        98.82 um of rows, on a 0.432 um grid
+width               143.424 um          frozen with the RTL, on a 0.432 um grid
+cells and macros    8,784.2 um2         synthesis of commit 7b342e4 (Liberty area)
 macro area          6,031 um2           4 x 1,404 + 4 x 87.8 + 61.7
 pin channels        17.41 um each       x 16.72 to 34.13 and 109.17 to 126.58
 lookup area         41.60 um            x 50.85 to 92.45
@@ -425,8 +432,8 @@ and the route failed. The band was raised to 15.36 um, each decoder half is
 held in its channel during global placement, and the band under the inner
 macros is kept at 30% density; about 330 nets still cross, because
 synthesis shares the palette logic of the two halves (Runs, the bank's
-band under the inner macros). The figures are those of the bank's
-floorplan stage (``make floorplan-bank``) on the frozen RTL.
+band under the inner macros). The channel and lookup figures are those of
+the bank's floorplan stage (``make floorplan-bank``).
 
 *Top.* Two bank rows flank the spine, with a pin strip along the north and
 south edges. The floorplan takes a 40 um spine and 4 um strips and rounds
@@ -526,13 +533,10 @@ pin. The floorplan script writes the order of each edge into the build's
 reports (pins_north, pins_south, pins_east), from which the Pin order
 document is made for the SM and L2 owners.
 
-``clk`` is being moved from the east edge to the middle of the north edge
-(494.1 um), in the 38 um gap between the pin groups of SM1 and SM2 above
-the hub. The route to the farthest bank's ``clk`` pin is then about 560 um
-instead of about 930 um. The position is a proposal, issued with the pin
-order for agreement with the cluster's clock owner (Design review, CR-3),
-and every layout recorded in the runs so far has ``clk`` on the east edge,
-at 124.4 um.
+``clk`` is placed on M5 at the middle of the north edge (494.124 um), in
+the 38 um gap between the pin groups of SM1 and SM2 above the hub. Its
+position is issued with the pin order for agreement with the cluster's
+clock owner (Pin order, Clock pin).
 
 These figures are from the top's floorplan report (``make floorplan-top``)
 on the frozen RTL. Every top run since top-place-7 (commit 810b65d), the
@@ -550,7 +554,7 @@ level       width (um)  height (um) area (um2)   from
 =========== =========== =========== ============ ===================================
 top die     988.2       247.05      244,134.8    two bank rows, 40 um spine, 4 um
                                                  pin strips, 4:1
-bank        143.424     99.36       14,250.6     cells and macros at 63% of the area
+bank        143.424     99.36       14,250.6     fixed with the RTL (Floorplan, Bank)
 =========== =========== =========== ============ ===================================
 
 A later RTL change needs a reason from a report, a review or a failing
@@ -811,7 +815,7 @@ reset. It has twelve runs:
 run          what it checks
 ============ =================================================================
 latency      a hit on each of the 64 SM-bank pairs, exactly 11 cycles
-workload     the sustained texture walk (``FIGURE lines_per_cycle``,
+workload     a fixed sequence of spans (``FIGURE lines_per_cycle``,
              ``FIGURE max_hit_latency``), then random banks and 2D footprints
 formats      hand-worked blocks, edge endpoints, both palette orders, one
              index in five formats, blocks one tag bit apart
@@ -828,6 +832,13 @@ rules        L1s that present in closed slots, for other banks and late
 starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
 replacement  the pseudo-LRU rule and pinning by waiting fill returns
 ============ =================================================================
+
+The throughput of 3.2 lines a cycle is judged on the texture walk of the
+throughput note (Workloads). The workload run's fixed sequence, in which
+each SM reads ten spans that other SMs fetched two or three steps earlier,
+is not that walk. It measured 3.542 lines a cycle in both whole sign-off
+runs of top run 19 (commit 34b1fd9). That figure is to be replaced by the
+workload run's figure on the texture walk.
 
 The bank is tested where it stands, through the top. Sign-off runs the
 bench, its coverage (90% of lines and branches) and its mutants at both
