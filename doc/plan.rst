@@ -419,7 +419,7 @@ figure              value               from
 =================== =================== ============================================
 height              99.36 um            84 um macros, 15.36 um band at the spine
 width               143.424 um          frozen with the RTL, on a 0.432 um grid
-cells and macros    8,784.2 um2         synthesis of commit 7b342e4 (Liberty area)
+cells and macros    8,953.7 um2         62.83% of the outline, floorplan of run 20 (commit 7b342e4)
 macro area          6,031 um2           4 x 1,404 + 4 x 87.8 + 61.7
 pin channels        17.41 um each       x 16.72 to 34.13 and 109.17 to 126.58
 lookup area         41.60 um            x 50.85 to 92.45

@@ -230,7 +230,10 @@ specification.
   buffer item or fill return in b2 or b3 pins it. A fill return popped at
   the same edge counts. The lowest WAIT_WAY entry takes the released way
   at the next phase B edge, before the next compare. The pipeline model
-  asserts that the way is unpinned at that edge.
+  asserts that the way is unpinned at that edge. The RTL gives the way to
+  the waiting entry of the set that was allocated first. The models keep
+  the lowest entry, so they check that the retried way is free but not the
+  order in which waiting entries are served; the testbench checks that.
 * A fill return is popped from its buffer at b2 of a slot with a permit
   and no request. A slot taken by a request counts towards
   ``fill_pending`` at b2.
