@@ -65,6 +65,9 @@ package bench_pkg;
   int l2_ready_percent = 100;
   int l2_version = 0;
   logic [127:0] special_block [block_key_t];
+  // The L2 answers in any order: a request for a block named here is kept in the L2, and
+  // leaves it as soon as the name is deleted.
+  bit l2_hold [block_key_t];
 
   // CHECK RESULTS
   int error_count = 0;

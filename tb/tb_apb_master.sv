@@ -22,6 +22,7 @@ module tb_apb_master (
 
   int resets_seen;
   bit in_access;                           // access phase under way
+  bit drop_at_edge;                        // on reset, drop psel at the next apb_clk edge, not at once
 
   initial begin
     psel = 1'b0;
@@ -31,14 +32,20 @@ module tb_apb_master (
     pwdata = '0;
     resets_seen = 0;
     in_access = 0;
+    drop_at_edge = 0;
   end
 
-  // The master sits in the APB domain, so its reset drops an access at once.
+  // The master sits in the APB domain, so its reset drops an access, at once or,
+  // for a master whose reset acts on its clock, at the next apb_clk edge.
   always @(negedge apb_rst_n) begin
     resets_seen++;
+    in_access = 0;
+    if (drop_at_edge) begin
+      @(posedge apb_clk);
+      #(DRIVE_DELAY_NS);
+    end
     psel = 1'b0;
     penable = 1'b0;
-    in_access = 0;
   end
 
   // Starts at the next apb_clk edge. wait_states counts access cycles before

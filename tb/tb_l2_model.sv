@@ -17,9 +17,11 @@ module tb_l2_model
   typedef struct {
     longint      due;                      // leaves the L2, or reaches the port once flying
     logic [6:0]  tag;
+    block_key_t  key;
     logic [127:0] data;
   } fetch_t;
 
+  fetch_t held [$];                        // named in l2_hold
   fetch_t waiting [$];
   fetch_t flying [$];
   longint credit_arrival [$];
@@ -37,6 +39,7 @@ module tb_l2_model
   endfunction
 
   function automatic void clear_state();
+    held.delete();
     waiting.delete();
     flying.delete();
     credit_arrival.delete();
@@ -79,10 +82,23 @@ module tb_l2_model
       // requests
       if (l2_req_valid && l2_req_ready) begin
         fetch.tag = l2_req_data[43:37];
+        fetch.key = key_of(l2_req_data[36:34], l2_req_data[33:0]);
         fetch.data = l2_block(l2_req_data[36:34], l2_req_data[33:0], l2_version);
         fetch.due = cycle + longint'(l2_latency) + longint'(draw(l2_jitter + 1)) - longint'(l2_flight);
-        waiting.push_back(fetch);
+        if (l2_hold.exists(fetch.key))
+          held.push_back(fetch);
+        else
+          waiting.push_back(fetch);
       end
+
+      // held returns whose name has been deleted leave at once
+      for (int i = held.size() - 1; i >= 0; i--)
+        if (!l2_hold.exists(held[i].key)) begin
+          fetch = held[i];
+          held.delete(i);
+          fetch.due = now;
+          waiting.push_back(fetch);
+        end
       if (l2_req_valid && !l2_req_ready)
         ready_low_cycles++;
 
@@ -126,7 +142,7 @@ module tb_l2_model
       end
 
       l2_req_ready <= draw(100) < l2_ready_percent;
-      idle <= waiting.size() == 0 && flying.size() == 0;
+      idle <= held.size() == 0 && waiting.size() == 0 && flying.size() == 0;
     end
   end
 

@@ -1155,6 +1155,9 @@ module texture_cache_tb;
     build_reset_traffic(40, 128);
     wait_drained("traffic after the resets in an L2 burst", 8000);
     check_counters();
+
+    // register reads cut by a core reset at swept delays
+    reset_read_sweeps();
   endtask
 
   // APB RESET
@@ -1210,6 +1213,9 @@ module texture_cache_tb;
 
     wait_drained("traffic across APB resets", 8000);
     check_counters();
+
+    // APB resets that cut ID and core-register reads in their access phase
+    apb_cut_sweeps();
   endtask
 
   // ILLEGAL FORMATS
@@ -2083,6 +2089,348 @@ module texture_cache_tb;
     // the bench's rule has no case for a set with every way pinned
     model_on = 0;
     evict_waiting_round();
+    waiting_order_rounds();
+    check_counters();
+  endtask
+
+  // WAITING ORDER
+  // Misses of one set that wait with every way pinned take freed ways in the order of their
+  // allocation, so each gets a way after at most the misses already waiting for that set.
+  // All in bank ORDER_BANK, with the L2 holding every return until the test releases it:
+  // four misses of set S pin its ways, a miss Z of set T and a waiting miss W1 of S follow.
+  // Each round then releases Z, lets a new miss of S wait, and releases the oldest pinned
+  // block of S; the freed way must go to the oldest waiting miss, whose L2 request is the
+  // next one of set S. Its return is held in turn, a new Z is looked up, and so on.
+  localparam logic [33:0] ORDER_BASE = 34'h0_E100_0000;
+  localparam int ORDER_BANK = 3;
+  localparam int ORDER_SET_S = 21;
+  localparam int ORDER_SET_T = 22;
+  localparam int ORDER_ROUNDS = 10;
+
+  function automatic block_key_t order_block(int set, int n);
+    return key_of(FMT_BC1, ORDER_BASE + 34'(512 * n) + 34'(index_of(set, ORDER_BANK)));
+  endfunction
+
+  function automatic longint first_fetch(block_key_t key);
+    foreach (u_scoreboard.fetch_log[i])
+      if (u_scoreboard.fetch_log[i].key == key)
+        return u_scoreboard.fetch_log[i].issue;
+    return -1;
+  endfunction
+
+  // A miss whose L2 return is held, accepted in a slot of its own.
+  task automatic order_miss(int sm, block_key_t key, string what);
+    l2_hold[key] = 1;
+    push_key(sm, key);
+    wait_accepted(what, 400);
+    repeat (24) @(posedge clk);
+  endtask
+
+  task automatic order_release(block_key_t key, string what);
+    int waited;
+    l2_hold.delete(key);
+    waited = 0;
+    while (returns_of(key, 0) == 0 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (returns_of(key, 0) == 0)
+      report_error(cycle, $sformatf("waiting order: no fill return of %s within 600 cycles of its L2 return (%s)",
+                                    key_text(key), what));
+  endtask
+
+  task automatic waiting_order_rounds();
+    block_key_t pinned [$];                // blocks of S holding a way, oldest first
+    block_key_t waiters [$];               // misses of S waiting for a way, in order of acceptance
+    longint waiting_since [$];
+    int passed [$];
+    block_key_t z;
+    int next_s;
+    int next_t;
+    int sm;
+    int most_passed;
+    int served_in_order;
+    block_key_t all_blocks [$];
+
+    u_scoreboard.logging = 1;
+    u_scoreboard.return_log.delete();
+    u_scoreboard.fetch_log.delete();
+    sm = 0;
+
+    // 1. four misses of S, their returns held, pin every way of S
+    for (int n = 0; n < 4; n++) begin
+      pinned.push_back(order_block(ORDER_SET_S, n));
+      all_blocks.push_back(pinned[$]);
+      sm = (sm + 1) % SMS;
+      order_miss(sm, pinned[$], "misses that pin set S");
+    end
+    foreach (pinned[i])
+      if (first_fetch(pinned[i]) < 0)
+        report_error(cycle, $sformatf("waiting order: no L2 request for %s, a miss into a set with a free way", key_text(pinned[i])));
+    next_s = 4;
+    next_t = 0;
+
+    // 2. a miss Z of set T, its return held
+    z = order_block(ORDER_SET_T, next_t++);
+    all_blocks.push_back(z);
+    sm = (sm + 1) % SMS;
+    order_miss(sm, z, "miss Z of set T");
+
+    // 3. a miss W1 of S waits
+    waiters.push_back(order_block(ORDER_SET_S, next_s++));
+    all_blocks.push_back(waiters[$]);
+    waiting_since.push_back(cycle);
+    passed.push_back(0);
+    sm = (sm + 1) % SMS;
+    order_miss(sm, waiters[$], "miss W1 that waits for a way");
+
+    most_passed = 0;
+    served_in_order = 0;
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      longint released_at;
+      int served;
+      int waited;
+
+      if (round > 0) begin
+        z = order_block(ORDER_SET_T, next_t++);
+        all_blocks.push_back(z);
+        sm = (sm + 1) % SMS;
+        order_miss(sm, z, "miss Z of set T");
+      end
+      // 4. Z returns, and its miss entry is freed with its fill return
+      order_release(z, "Z of set T");
+      repeat (8) @(posedge clk);
+
+      // 5. a new miss of S waits
+      waiters.push_back(order_block(ORDER_SET_S, next_s++));
+      all_blocks.push_back(waiters[$]);
+      waiting_since.push_back(cycle);
+      passed.push_back(0);
+      sm = (sm + 1) % SMS;
+      order_miss(sm, waiters[$], "new miss of S that waits for a way");
+      foreach (waiters[i])
+        if (first_fetch(waiters[i]) >= 0)
+          report_error(cycle, $sformatf("waiting order round %0d: L2 request for %s while every way of its set is pinned",
+                                        round, key_text(waiters[i])));
+
+      // 6. the oldest pinned block of S returns; its way goes to the oldest waiting miss
+      released_at = cycle;
+      order_release(pinned[0], "the oldest pinned block of S");
+      void'(pinned.pop_front());
+      served = -1;
+      waited = 0;
+      while (served < 0 && waited < 600) begin
+        @(posedge clk);
+        waited++;
+        foreach (waiters[i])
+          if (served < 0 && first_fetch(waiters[i]) >= 0)
+            served = i;
+      end
+      if (served < 0) begin
+        report_error(cycle, $sformatf("waiting order round %0d: no waiting miss of set S took the freed way within 600 cycles", round));
+        break;
+      end
+      if (served != 0) begin
+        passed[0]++;
+        report_error(cycle, $sformatf("waiting order round %0d: the freed way of set S went to %s (waiting since cycle %0d); %s, waiting since cycle %0d, passed over %0d times",
+                                      round, key_text(waiters[served]), waiting_since[served], key_text(waiters[0]),
+                                      waiting_since[0], passed[0]));
+      end else begin
+        served_in_order++;
+      end
+      for (int i = 1; i < waiters.size(); i++)
+        if (i < served)
+          passed[i]++;
+      foreach (passed[i])
+        if (passed[i] > most_passed)
+          most_passed = passed[i];
+      $display("waiting order round %0d: %s takes the freed way %0d cycles after the release, %0d misses still waiting",
+               round, key_text(waiters[served]), first_fetch(waiters[served]) - released_at, waiters.size() - 1);
+      pinned.push_back(waiters[served]);
+      waiters.delete(served);
+      waiting_since.delete(served);
+      passed.delete(served);
+    end
+
+    // release everything; every block is fetched once and returned
+    l2_hold.delete();
+    wait_drained("waiting order", 4000);
+    foreach (all_blocks[i])
+      if (u_scoreboard.fetch_count(all_blocks[i]) != 1 || returns_of(all_blocks[i], 0) != 1)
+        report_error(cycle, $sformatf("waiting order: %s fetched %0d times and returned %0d times, expected once each",
+                                      key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]), returns_of(all_blocks[i], 0)));
+    $display("waiting order: %0d of %0d freed ways went to the oldest waiting miss; most times one miss was passed over: %0d",
+             served_in_order, ORDER_ROUNDS, most_passed);
+  endtask
+
+  // REGISTER READ CUT BY A CORE RESET
+  // The cache is idle and HITS holds 13 (FILLS 3). A read of the counter is set up, and
+  // rst_n falls 0 to 38.5 ns after psel rises, in steps of 0.7 ns (1.4 ns for FILLS), and
+  // stays low for 20 to 60 clk cycles. A read that the reset cuts completes with pslverr;
+  // one that it does not cut returns the count. OKAY with any other value is an error.
+  localparam logic [33:0] READ_CUT_BASE = 34'h0_9800_0000;
+
+  task automatic read_cut_counts(logic [11:0] address, string name, logic [31:0] count);
+    for (int n = 0; n < 3; n++)
+      push(n, FMT_BC1, READ_CUT_BASE + 34'(n));
+    wait_drained("misses before the cut read", 2000);
+    for (int h = 0; h < 13; h++)
+      push(h % SMS, FMT_BC1, READ_CUT_BASE + 34'(h % 3));
+    wait_drained("hits before the cut read", 2000);
+    expect_register(address, '1, count, $sformatf("%s before the cut read", name));
+  endtask
+
+  task automatic read_cut_sweep(logic [11:0] address, string name, logic [31:0] count, int steps, real step_ns,
+                                output int errors, output int values, output int wrong);
+    errors = 0;
+    values = 0;
+    wrong = 0;
+    for (int i = 0; i < steps; i++) begin
+      logic [31:0] data;
+      bit error;
+      int waits;
+      bit completed;
+      real delay;
+      int length;
+      longint fall;
+
+      read_cut_counts(address, name, count);
+      delay = step_ns * i;
+      length = 20 + (i * 13) % 41;
+      fork
+        u_apb.access(1'b0, address, 32'd0, data, error, waits, completed);
+        begin
+          @(posedge apb_psel);
+          #(delay);
+          rst_n = 1'b0;
+          fall = cycle;
+        end
+      join
+      if (!completed) begin
+        report_error(cycle, $sformatf("reset read: %s read with rst_n falling %.1f ns after psel did not complete", name, delay));
+      end else if (error) begin
+        errors++;
+      end else if (data === count) begin
+        values++;
+      end else begin
+        wrong++;
+        $display("ERROR cycle %0d: apb_prdata: %s read with rst_n falling %.1f ns after psel completed OKAY with %08h, expected pslverr or %0d",
+                 cycle, name, delay, data, count);
+      end
+      while (cycle < fall + length)
+        @(posedge clk);
+      #(period_ns * 0.43);
+      rst_n = 1'b1;
+      // core registers answer pslverr until 64 clk and 3 apb_clk cycles after the rise
+      repeat (66) @(posedge clk);
+      repeat (4) @(posedge apb_clk);
+    end
+    $display("reset read: %0d %s reads cut by rst_n: %0d pslverr, %0d with %0d, %0d OKAY with another value",
+             steps, name, errors, values, count, wrong);
+    if (wrong != 0)
+      report_error(cycle, $sformatf("reset read: %0d of %0d %s reads cut by a core reset completed OKAY with a value other than %0d",
+                                    wrong, steps, name, count));
+  endtask
+
+  task automatic reset_read_sweeps();
+    int errors;
+    int values;
+    int wrong;
+    l2_latency = 40;
+    read_cut_sweep(REG_HITS, "HITS", 32'd13, 56, 0.7, errors, values, wrong);
+    if (errors == 0 || values == 0)
+      report_error(cycle, $sformatf("reset read: the HITS sweep gave %0d pslverr and %0d values, expected some of each", errors, values));
+    read_cut_sweep(REG_FILLS, "FILLS", 32'd3, 28, 1.4, errors, values, wrong);
+    l2_latency = 150;
+  endtask
+
+  // APB RESET DURING AN ACCESS
+  // apb_rst_n may fall at any time; the master, reset by it too, drops psel at once or at
+  // its next apb_clk edge, and pready is then free. An ID read is cut in its access phase,
+  // and HITS reads are cut from 3 apb_clk cycles before their completion on. No assertion
+  // may fire, and the first accesses after each reset complete normally. In the test
+  // reset_apb, +apb_cut=id or +apb_cut=core runs one half.
+  task automatic apb_cut_one(logic [11:0] address, real after, bit at_edge, int n, logic [31:0] hits,
+                             inout int late);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit completed;
+    bit cut;
+
+    u_apb.drop_at_edge = at_edge;
+    cut = 0;
+    fork
+      u_apb.access(1'b0, address, 32'd0, data, error, waits, completed);
+      begin
+        wait (u_apb.in_access);
+        #(after);
+        cut = u_apb.in_access;
+        apb_rst_n = 1'b0;
+        // pready after the fall is free; count the completions that the master no longer sees
+        for (int c = 0; c < 4; c++) begin
+          @(negedge apb_clk);
+          if (apb_pready === 1'b1 && apb_psel !== 1'b1)
+            late++;
+        end
+      end
+    join
+    if (!cut)
+      report_error(cycle, $sformatf("reset apb cut: read of 0x%03h ended before the APB reset %.2f ns into its access phase", address, after));
+    #(apb_period_ns * (0.3 + n % 3));
+    apb_rst_n = 1'b1;
+    u_apb.drop_at_edge = 0;
+    // an access started in the first cycle after the reset completes normally
+    expect_register(REG_ID, '1, ID_VALUE, "ID read in the first cycle after an APB reset that cut a read");
+    expect_at_once(REG_ID, 0, ID_VALUE, "ID read after an APB reset that cut a read");
+    expect_register(REG_HITS, '1, hits, "HITS read after an APB reset that cut a read");
+  endtask
+
+  task automatic apb_cut_sweeps();
+    string part;
+    logic [31:0] hits;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int late_id;
+    int late_core;
+    int resets;
+
+    part = "both";
+    void'($value$plusargs("apb_cut=%s", part));
+    for (int n = 0; n < 2; n++)
+      push(n, FMT_BC1, READ_CUT_BASE + 34'(n));
+    wait_drained("misses before the APB resets", 2000);
+    for (int h = 0; h < 5; h++)
+      push(h, FMT_BC1, READ_CUT_BASE + 34'(h % 2));
+    wait_drained("hits before the APB resets", 2000);
+    read_register(REG_HITS, hits);
+    late_id = 0;
+    late_core = 0;
+    resets = 0;
+
+    // an ID read in its access phase
+    if (part != "core")
+      for (int at_edge = 0; at_edge < 2; at_edge++)
+        for (int k = 0; k < 7; k++) begin
+          apb_cut_one(REG_ID, 0.25 + k, at_edge, resets, hits, late_id);
+          resets++;
+        end
+
+    // HITS reads cut from 3 apb_clk cycles before their completion to just after it
+    if (part != "id") begin
+      apb_read(REG_HITS, data, error, waits);
+      if (error || data !== hits)
+        report_error(cycle, $sformatf("reset apb cut: HITS read before the sweep gave %08h pslverr %0d, expected %0d", data, error, hits));
+      for (int at_edge = 0; at_edge < 2; at_edge++)
+        for (real t = (waits > 3 ? waits - 3 : 0) * apb_period_ns + 0.25; t < (waits + 1) * apb_period_ns; t += 1.0) begin
+          apb_cut_one(REG_HITS, t, at_edge, resets, hits, late_core);
+          resets++;
+        end
+    end
+    $display("reset apb cut: %0d APB resets during reads; pready raised after the fall with psel low in %0d ID and %0d HITS cases",
+             resets, late_id, late_core);
+    wait_drained("after the APB resets", 2000);
     check_counters();
   endtask
 
