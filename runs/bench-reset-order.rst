@@ -1,0 +1,117 @@
+Testbench: waiting order, reads cut by a core reset, APB resets in an access
+============================================================================
+
+Three defects of the RTL, each mended in commit 7b342e4, became steps of the
+bench: waiting misses served lowest index first, register reads that a core
+reset turned into OKAY with 0, and an APB assertion that fired on a legal APB
+reset. Their checks follow the interface (Where requests meet; Resets; APB registers), not the RTL. The
+RTL fixes are in commit 7b342e4. The old RTL is that of its parent c75a123,
+taken into a scratch folder outside the tree with ``git archive c75a123 rtl``
+and never committed. The signoff check allows at most twelve bench runs, so
+the steps run at the end of three existing runs. No names were added to
+design.json.
+
+* ``replacement`` ends with ``waiting_order_rounds``. The runs are in bank 3,
+  and the L2 model holds every return until the test releases it (new:
+  ``l2_hold`` in bench_pkg). Four misses of set 21 pin its ways. A miss Z of
+  set 22 and a waiting miss W1 of set 21 follow. Each of ten rounds does four
+  things in order. It releases Z, or a new Z after the first round. Once Z's
+  fill return has gone, a new miss of set 21 is set waiting. The oldest pinned
+  block of set 21 is then released. The next L2 request of the set must come
+  from the oldest waiting miss. The step also checks that no waiting miss
+  sends a request while every way is pinned, and that every block is fetched
+  and returned once at the end.
+* ``reset_core`` ends with ``reset_read_sweeps``. The cache is idle and
+  HITS = 13 (checked by a read first). A HITS read is set up, and ``rst_n``
+  falls 0 to 38.5 ns after ``apb_psel`` rises, in 56 steps of 0.7 ns. It stays
+  low for 20 to 60 clk cycles. The same runs for FILLS = 3 in 28 steps of
+  1.4 ns. Each read must end with ``pslverr`` or OKAY with the count. The
+  counts are rebuilt after each reset.
+* ``reset_apb`` ends with ``apb_cut_sweeps``. ``apb_rst_n`` falls in the access
+  phase of a read, and the master drops ``psel`` either at once or at its next
+  ``apb_clk`` edge (new: ``drop_at_edge`` in tb_apb_master). This covers
+  14 ID reads cut 0.25 to 6.25 ns into the access phase, and 64 HITS reads cut
+  from 3 ``apb_clk`` cycles before their completion to just after it. No
+  assertion may fire. After each reset, these accesses must complete normally:
+  a read of ID, an ID read in its first access cycle, and a HITS read that
+  returns the value from before. ``+apb_cut=id`` or ``+apb_cut=core`` runs one
+  half.
+
+Results, seed 1
+---------------
+
+Verilator 5.046 built as signoff builds the bench (the command of
+``signoff run ... --only lock,design,bench``, with its models.sv):
+
+=========== ========================================== =========================================
+run         c75a123 (old RTL)                          7b342e4 (new RTL)
+=========== ========================================== =========================================
+replacement BENCH FAIL: 10 errors. Each round gives    BENCH PASS. 10 of 10 freed ways go to the
+            the freed way to the newest waiter, and    oldest waiting miss, whose L2 request
+            W1 is passed over 10 times in 10 rounds:   leaves 49 to 57 cycles after the release.
+            "waiting order round 9: the freed way of   23,528 cycles, 2.9 s cpu
+            set S went to fmt 1 addr 0x0e1001cab
+            (waiting since cycle 22775); fmt 1 addr
+            0x0e10008ab, waiting since cycle 21010,
+            passed over 10 times"
+reset_core  BENCH FAIL: 2 errors. "reset read: 24 of   BENCH PASS. HITS gives 17 pslverr and
+            56 HITS reads cut by a core reset          39 reads of 13; FILLS gives 9 pslverr
+            completed OKAY with a value other than     and 19 reads of 3. 46,704 cycles, 5.6 s cpu
+            13", and 11 of 28 for FILLS. Every wrong
+            read is OKAY with 00000000, with rst_n
+            falling 11.9 to 28.0 ns after psel
+reset_apb   "%Error: apb_regs.sv:175: Assertion        BENCH PASS. pready rose after the fall
+            failed in texture_cache_tb.dut.            with psel low in 3 ID and 50 HITS cases.
+            u_apb_regs.a_complete_in_access_phase"     24,120 cycles, 3.0 s cpu
+            at 2,689 ns (the first ID case), exit 1.
+            With +apb_cut=core: the same at 3,905 ns
+=========== ========================================== =========================================
+
+Before these steps, the three runs took 21,268, 13,360 and 3,586 cycles
+(2.3, 1.5 and 0.5 s cpu). The signoff check ``--only lock,design,bench`` on
+the tests branch with the new RTL passes lock, design and bench (16 of 16
+items, all twelve runs, 96 s). The existing steps of the three runs also pass
+on the old RTL: only the new step fails in each.
+
+The simulator of tools/tools.mk (``SIMULATOR``) agrees on every run, 1.2 to 2.2 s each.
+It keeps going after a failed assertion and exits 1. On the old RTL it counts
+39 failures of ``a_complete_in_access_phase`` in reset_apb: 3 in the ID
+cases and 36 in the HITS cases. In that run the bench itself prints BENCH
+PASS, and only the exit status gives the fail. Each defect was also run with
+only its own file old (``miss_table.sv``; ``core_regs.sv``; ``apb_regs.sv``
+with ``texture_cache.sv``). Each run failed on its own file alone, and the
+other two runs passed.
+
+Commands
+--------
+
+::
+
+  signoff run signoff/texture_cache.toml --only lock,design,bench -j 4 --out /var/cache/h-tests/so_new
+  # Verilator bench of the old RTL: signoff's verilator command, with rtl/ taken from
+  # git archive c75a123 rtl, then the bench run as signoff runs it
+  obj/bench +verilator+seed+1 +test=replacement +period_ns=0.69
+  obj/bench +verilator+seed+1 +test=reset_core +period_ns=0.69
+  obj/bench +verilator+seed+1 +test=reset_apb +period_ns=0.69 [+apb_cut=core]
+  $(SIMULATOR) -f FILES.f --top texture_cache_tb --seed 1 +test=reset_apb   # tools/tools.mk
+
+FILES.f is design.json's files and bench files, with the ICG cell model from
+signoff's models.sv.
+
+Weaknesses
+----------
+
+* In every one of the 78 APB resets, an ID read that started in the first
+  ``apb_clk`` cycle after ``apb_rst_n`` rose got ``pready`` only after
+  2 wait cycles. The APB domain is still leaving reset through its
+  synchronizer at that point. The interface says that ID answers in the first
+  access cycle, and that an access started in the first cycle after an APB
+  reset "completes normally". It does not say whether such an access may wait.
+  The bench accepts the wait, as the older part of ``reset_apb`` already did.
+  The Interface (Resets) now states this wait. The RTL was not changed.
+* When the reset falls late in the window, the APB side may capture a word that is part old
+  and part zero. The old RTL never showed this at these steps: every wrong
+  read was 0. The check would catch it, since it fails any OKAY value other
+  than the count.
+* Coverage, mutants and the gate-level runs were not run for the longer runs.
+  ``reset_core`` now takes 46,704 cycles, against 15,424 for ``workload``.
