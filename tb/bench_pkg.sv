@@ -55,6 +55,8 @@ package bench_pkg;
   int rule_presentations [SMS][4];
   int l1_max_buffer [SMS];
   int l1_outstanding [SMS];
+  bit l1_presenting [SMS];
+  int l1_in_flight [SMS][block_key_t];   // accepted and not yet returned
   int unsigned bench_seed = 1;
 
   // L2 SETTINGS

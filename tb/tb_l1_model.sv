@@ -29,6 +29,7 @@ module tb_l1_model
   bit late_pending;
   logic [10:0] next_id;
   byte unsigned id_busy [2048];
+  block_key_t id_key [2048];
 
   // RETURN BUFFER
   int outstanding;
@@ -66,12 +67,14 @@ module tb_l1_model
     history_depth = 0;
     slot_cycle = 0;
     presenting = 0;
+    l1_presenting[SM] = 0;
     late_pending = 0;
     outstanding = 0;
     buffer_blocks = 0;
     held_blocks = 0;
     credits_due = 0;
     leave_cycle.delete();
+    l1_in_flight[SM].delete();
     for (int i = 0; i < 2048; i++)
       id_busy[i] = 0;
   endfunction
@@ -96,6 +99,11 @@ module tb_l1_model
         outstanding--;
       if (id_busy[rsp_id] != 0)
         id_busy[rsp_id]--;
+      if (l1_in_flight[SM].exists(id_key[rsp_id])) begin
+        l1_in_flight[SM][id_key[rsp_id]]--;
+        if (l1_in_flight[SM][id_key[rsp_id]] <= 0)
+          l1_in_flight[SM].delete(id_key[rsp_id]);
+      end
       buffer_blocks++;
       if (buffer_blocks > l1_max_buffer[SM])
         l1_max_buffer[SM] = buffer_blocks;
@@ -134,9 +142,16 @@ module tb_l1_model
   // SLOT END
   task automatic finish_slot();
     if (presenting && req_ready) begin
+      block_key_t key;
+      key = req_data[36:0];
       l1_stream[SM].delete(presented_index);
       outstanding++;
       id_busy[req_data[47:37]]++;
+      id_key[req_data[47:37]] = key;
+      if (l1_in_flight[SM].exists(key))
+        l1_in_flight[SM][key]++;
+      else
+        l1_in_flight[SM][key] = 1;
     end
     presenting = 0;
     late_pending = 0;
@@ -224,6 +239,7 @@ module tb_l1_model
       end
 
       l1_outstanding[SM] = outstanding;
+      l1_presenting[SM] = presenting;
       idle <= l1_stream[SM].size() == 0 && outstanding == 0 && buffer_blocks == 0
               && held_blocks == 0 && credits_due == 0 && leave_cycle.size() == 0;
     end

@@ -271,6 +271,9 @@ module texture_cache_tb;
   bit status_polling;
   bit status_poll_busy;
   logic [7:0] status_holds_seen;
+  int status_reads;
+  int status_hold_bits;
+  longint watchdog_cycles;
   bit probing;
   bit probe_busy;
   int probes;
@@ -479,6 +482,8 @@ module texture_cache_tb;
     while (status_polling) begin
       read_register(REG_STATUS, data);
       status_holds_seen |= data[15:8];
+      status_reads++;
+      status_hold_bits += $countones(data[15:8]);
     end
     status_poll_busy = 0;
   endtask
@@ -505,33 +510,98 @@ module texture_cache_tb;
   endtask
 
   // WORKLOAD
-  function automatic void push_span(int sm, int span);
-    for (int b = 0; b < BANKS; b++)
-      push(sm, 3'(1 + span % 5), WALK_BASE + 34'(8 * span + b));
+  // The texture walk is the one defined in Throughput of the rotating slots,
+  // section Workloads. Its blocks are drawn at the falling edge, for the SMs in
+  // a fixed order, because the L1 models all act at the rising edge and a seed
+  // must give the same walk in every simulator.
+  localparam int WALK_QUEUE = 8;
+  localparam int WALK_RECENT = 10;         // the last eight spans and the two newest
+  localparam int WALK_NEW = 800;           // in 10,000 spans
+  localparam int WALK_SHARED = 500;
+  localparam int WALK_WARM = 3000;
+  localparam int WALK_CYCLES = 11000;
+
+  bit walk_on;
+  logic [63:0] walk_random;
+  logic [33:0] walk_base;
+  int walk_next_span;
+  int walk_spans [SMS][$];
+  int walk_group [SMS][$];
+
+  function automatic int unsigned walk_draw(int unsigned range);
+    walk_random = random_step(walk_random);
+    return random_draw(walk_random, range);
   endfunction
 
-  // From its fourth step on, an SM reads ten spans that other SMs fetched two
-  // or three steps earlier, and the eight blocks of its own new span replace
-  // one block in each of eight of them, so that 10% miss and the misses of
-  // different SMs reach a bank in different rotations.
-  function automatic void build_walk(int steps);
-    for (int k = 0; k < SMS; k++)
-      for (int n = 0; n < steps; n++) begin
-        if (n < 3) begin
-          push_span(k, 8 * n + k);
-          continue;
-        end
-        for (int r = 0; r < 10; r++) begin
-          int old_span;
-          old_span = r < 8 ? 8 * (n - 2) + r : 8 * (n - 3) + (k + r - 8) % 8;
-          for (int b = 0; b < BANKS; b++) begin
-            int span;
-            span = (b + k) % 10 == r ? 8 * n + k : old_span;
-            push(k, 3'(1 + span % 5), WALK_BASE + 34'(8 * span + b));
-          end
-        end
-      end
+  function automatic void walk_start(int walk_seed, int index);
+    walk_random = mix64(64'(walk_seed) * 64'd7919 + 64'd5);
+    if (walk_random == '0)
+      walk_random = 64'd1;
+    walk_base = WALK_BASE + (34'(index) << 22);
+    walk_next_span = 1;
+    for (int k = 0; k < SMS; k++) begin
+      walk_spans[k].delete();
+      walk_group[k].delete();
+    end
   endfunction
+
+  // A neighbour's newest spans may be taken, as their blocks can still be in
+  // flight and merge.
+  function automatic int walk_span(int k);
+    int unsigned roll;
+    int span;
+    roll = walk_draw(10000);
+    if (roll >= WALK_NEW && walk_spans[k].size() > 2) begin
+      if (roll < WALK_NEW + WALK_SHARED) begin
+        int neighbour;
+        neighbour = walk_draw(2) == 0 ? (k + 1) % SMS : (k + SMS - 1) % SMS;
+        if (walk_spans[neighbour].size() != 0)
+          return walk_spans[neighbour][walk_draw(walk_spans[neighbour].size())];
+      end
+      return walk_spans[k][walk_draw(walk_spans[k].size() - 2)];
+    end
+
+    span = walk_next_span;
+    walk_next_span++;
+    walk_spans[k].push_back(span);
+    if (walk_spans[k].size() > WALK_RECENT)
+      void'(walk_spans[k].pop_front());
+    return span;
+  endfunction
+
+  function automatic bit walk_in_flight(int k, block_key_t key);
+    if (l1_in_flight[k].exists(key))
+      return 1;
+    foreach (l1_stream[k][i])
+      if (key_of(l1_stream[k][i].fmt, l1_stream[k][i].addr) == key)
+        return 1;
+    return 0;
+  endfunction
+
+  // The request on the port is not counted among the eight waiting.
+  function automatic void walk_refill(int k);
+    while (l1_stream[k].size() < WALK_QUEUE + int'(l1_presenting[k])) begin
+      int block;
+      logic [2:0] fmt;
+      logic [33:0] addr;
+      if (walk_group[k].size() == 0) begin
+        int span;
+        span = walk_span(k);
+        for (int b = 0; b < BANKS; b++)
+          walk_group[k].push_back(8 * span + b);
+      end
+      block = walk_group[k].pop_front();
+      fmt = 3'(1 + (block / 8) % 5);
+      addr = walk_base + 34'(block);
+      if (!walk_in_flight(k, key_of(fmt, addr)))
+        push(k, fmt, addr);
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (walk_on)
+      for (int k = 0; k < SMS; k++)
+        walk_refill(k);
 
   // Random blocks of a 1024-block window that slides by one block for every
   // ten requests of the cluster.
@@ -564,7 +634,17 @@ module texture_cache_tb;
       end
   endfunction
 
-  task automatic measure(string name, int warm, int length, output real rate);
+  typedef struct {
+    real rate;
+    real fill_percent;
+    real closed_percent;
+    real closed_empty_percent;
+    real held_percent;
+    int  max_hit;
+  } measured_t;
+
+  // STATUS is read throughout the window, and each read adds its eight hold bits.
+  task automatic measure(string name, int warm, int length, output measured_t result);
     longint blocks_start;
     longint fills_start;
     longint open_start;
@@ -573,6 +653,10 @@ module texture_cache_tb;
     longint fills_closed_start;
     longint blocks;
     longint fills;
+    longint open_slots;
+    longint closed_slots;
+    longint closed_fills;
+    int max_before;
 
     repeat (warm) @(posedge clk);
     blocks_start = u_scoreboard.blocks_returned;
@@ -581,57 +665,107 @@ module texture_cache_tb;
     closed_start = u_scoreboard.slots_closed;
     used_start = u_scoreboard.slots_used;
     fills_closed_start = u_scoreboard.fills_in_closed;
+    max_before = u_scoreboard.max_hit_latency;
+    u_scoreboard.max_hit_latency = 0;
+    status_reads = 0;
+    status_hold_bits = 0;
+    status_polling = 1;
     repeat (length) @(posedge clk);
+    status_polling = 0;
     blocks = u_scoreboard.blocks_returned - blocks_start;
     fills = u_scoreboard.fills - fills_start;
-    $display("%s: slots %0d open (%0d used), %0d closed (%0d carried a fill)", name, u_scoreboard.slots_open - open_start,
-             u_scoreboard.slots_used - used_start, u_scoreboard.slots_closed - closed_start,
-             u_scoreboard.fills_in_closed - fills_closed_start);
+    open_slots = u_scoreboard.slots_open - open_start;
+    closed_slots = u_scoreboard.slots_closed - closed_start;
+    closed_fills = u_scoreboard.fills_in_closed - fills_closed_start;
+    result.max_hit = u_scoreboard.max_hit_latency;
+    if (max_before > u_scoreboard.max_hit_latency)
+      u_scoreboard.max_hit_latency = max_before;
+    wait (!status_poll_busy);
 
     for (int k = 0; k < SMS; k++)
       if (l1_stream[k].size() == 0)
         report_error(cycle, $sformatf("%s: sm%0d ran out of requests inside the measurement window", name, k));
-    rate = real'(blocks) / real'(length);
-    $display("%s: %0d blocks in %0d cycles, %.3f lines per cycle, %.1f%% fill returns", name, blocks, length, rate,
-             blocks == 0 ? 0.0 : 100.0 * real'(fills) / real'(blocks));
+    result.rate = real'(blocks) / real'(length);
+    result.fill_percent = blocks == 0 ? 0.0 : 100.0 * real'(fills) / real'(blocks);
+    result.closed_percent = 100.0 * real'(closed_slots) / real'(open_slots + closed_slots);
+    result.closed_empty_percent = 100.0 * real'(closed_slots - closed_fills) / real'(open_slots + closed_slots);
+    result.held_percent = status_reads == 0 ? 0.0 : 100.0 * real'(status_hold_bits) / real'(8 * status_reads);
+    $display("%s: slots %0d open (%0d used), %0d closed (%0d carried a fill)", name, open_slots,
+             u_scoreboard.slots_used - used_start, closed_slots, closed_fills);
+    $display("%s: %0d blocks in %0d cycles, %.3f lines per cycle, %.1f%% fill returns, largest hit %0d, %.1f%% of banks on hold in %0d reads of STATUS",
+             name, blocks, length, result.rate, result.fill_percent, result.max_hit, result.held_percent, status_reads);
   endtask
 
+  task automatic run_walk(int walk_seed, int index, output measured_t result);
+    for (int k = 0; k < SMS; k++) begin
+      l1_config[k].window = WALK_QUEUE;
+      l1_config[k].credit_delay_min = 2;
+      l1_config[k].credit_delay_max = 2;
+    end
+    walk_start(walk_seed, index);
+    walk_on = 1;
+    measure($sformatf("walk seed %0d", walk_seed), WALK_WARM, WALK_CYCLES, result);
+    walk_on = 0;
+    wait_drained($sformatf("walk seed %0d", walk_seed), 20000);
+    default_settings();
+  endtask
+
+  // The walks take seeds from +seed on and run one after another, each with its own warm-up and drain.
   task automatic run_workload();
-    real walk_rate;
-    real random_rate;
-    real footprint_rate;
-    int walk_steps;
-    int measure_cycles;
+    measured_t walk;
+    measured_t random_banks;
+    measured_t footprint;
+    real total;
+    real mean;
+    real lowest;
+    real highest;
+    int walks;
+    int done;
 
-    walk_steps = 24;
-    measure_cycles = 3000;
-    void'($value$plusargs("walk_steps=%d", walk_steps));
-    void'($value$plusargs("measure_cycles=%d", measure_cycles));
-
-    build_walk(walk_steps);
-    measure("walk", 800, measure_cycles, walk_rate);
-    wait_drained("walk", 20000);
+    walks = 6;
+    void'($value$plusargs("walks=%d", walks));
+    if (watchdog_cycles < cycle + longint'(walks) * 20000 + 100000)
+      watchdog_cycles = cycle + longint'(walks) * 20000 + 100000;
+    total = 0.0;
+    done = 0;
+    lowest = 100.0;
+    highest = 0.0;
+    for (int w = 0; w < walks && error_count == 0; w++) begin
+      run_walk(int'(seed) + w, w, walk);
+      done++;
+      total += walk.rate;
+      if (walk.rate < lowest)
+        lowest = walk.rate;
+      if (walk.rate > highest)
+        highest = walk.rate;
+      $display("WALK seed %0d lines_per_cycle %.3f fill_percent %.1f max_hit %0d slots_closed_percent %.1f closed_without_fill_percent %.1f banks_on_hold_percent %.1f",
+               int'(seed) + w, walk.rate, walk.fill_percent, walk.max_hit, walk.closed_percent,
+               walk.closed_empty_percent, walk.held_percent);
+    end
+    mean = done == 0 ? 0.0 : total / real'(done);
+    $display("walk: %0d seeds from %0d, mean %.3f lines per cycle, lowest %.3f, highest %.3f", done, seed, mean,
+             lowest, highest);
 
     for (int i = 0; i < 1024; i++)
       push(i % SMS, format_of(RANDOM_BASE + 34'(i)), RANDOM_BASE + 34'(i));
     wait_drained("random-bank warm-up", 20000);
     build_random(RANDOM_BASE, 700);
-    measure("random", 500, 1200, random_rate);
+    measure("random", 500, 1200, random_banks);
     wait_drained("random banks", 20000);
 
     for (int i = 0; i < 256; i++)
       push(i % SMS, FMT_BC3, footprint_block(i % 32, i / 32));
     wait_drained("footprint warm-up", 20000);
     build_footprint(200);
-    measure("footprint", 500, 1200, footprint_rate);
+    measure("footprint", 500, 1200, footprint);
     wait_drained("footprints", 20000);
 
     if (u_scoreboard.hits == 0)
       report_error(cycle, "workload: no hit measured");
-    $display("FIGURE lines_per_cycle %.3f", walk_rate);
+    $display("FIGURE lines_per_cycle %.3f", mean);
     $display("FIGURE max_hit_latency %0d", u_scoreboard.max_hit_latency);
-    $display("FIGURE lines_per_cycle_random %.3f", random_rate);
-    $display("FIGURE lines_per_cycle_footprint %.3f", footprint_rate);
+    $display("FIGURE lines_per_cycle_random %.3f", random_banks.rate);
+    $display("FIGURE lines_per_cycle_footprint %.3f", footprint.rate);
     $display("FIGURE cycles %0d", cycle);
     check_counters();
   endtask
@@ -2100,6 +2234,7 @@ module texture_cache_tb;
     probing = 0;
     probe_busy = 0;
     model_on = 0;
+    walk_on = 0;
     default_settings();
 
     $display("test %s, seed %0d, clk %.3f ns", test_name, seed, period_ns);
@@ -2147,7 +2282,9 @@ module texture_cache_tb;
     int limit;
     limit = 200000;
     void'($value$plusargs("watchdog=%d", limit));
-    repeat (limit) @(posedge clk);
+    watchdog_cycles = limit;
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
     $display("ERROR cycle %0d: watchdog, test %s still running", cycle, test_name);
     $display("BENCH FAIL: watchdog");
     $finish;
