@@ -49,9 +49,10 @@ in flight.
 
 * *Texture walk.* Each SM walks spans of eight blocks of a block-linear
   texture in bank order. A span is new with probability 0.08, and then all
-  eight blocks miss. Otherwise it is one of the SM's last eight spans, or
-  with probability 0.05 one of a neighbour's, which can merge into the
-  neighbour's fetch. This gives 10% misses and merges.
+  eight blocks miss. Otherwise it is one of the eight spans that the SM took
+  before its newest two, which its own L1 still holds, or with probability
+  0.05 one of a neighbour's last ten, which can merge into the neighbour's
+  fetch. This gives 10% misses and merges.
 * *Random banks.* Each request draws its bank. Its block is new with
   probability 0.08, otherwise a block used before on that bank.
 * *2D footprints.* Footprints of 1x1 to 2x2 blocks inside a tile of 4x2
