@@ -96,3 +96,5 @@ top-rd-d,texture_cache,34b1fd9,global_route,-74.9,-1504.2,0.0,1925,,,,top-overfl
 top-seed-2,texture_cache,34b1fd9,global_route,-22.7,-89.8,-1.8,914,,,,top-overflow.rst,run 19's flow with placement seed 2 (trial); 73574 cells at global route
 bank-run-19,texture_bank,34b1fd9,eco,12.0,0.0,11.1,543,0,3541.0,67.5,top-closure.rst,clean make -k signoff of 34b1fd9; bank whole sign-off SIGNOFF PASS (setup +13.9 ps / hold +10.1 ps; 55.28 mW; drop 4.68 / 4.78 mV); target check 66.7%
 top-closure-19,texture_cache,34b1fd9,eco,13.3,0.0,10.2,2638,0,12514.6,52.1,top-closure.rst,clean make -k signoff of 34b1fd9; overflow at global route (ECO's last incremental route reports 1); 80612 cells; top whole sign-off setup +1.9 ps / hold +1.0 ps; drop 11.7 / 12.2 mV; flat timing +1.8 / +1.0 ps
+bench-3,texture_cache,5cd32ef,bench,,,,,,,,bench-throughput.rst,texture walk of the throughput note: 3.310 lines per cycle (mean of seeds 1 to 6); 16 of 16 bench items pass
+bench-walk-12,texture_cache,5cd32ef,bench,,,,,,,,bench-throughput.rst,twelve walk seeds each from reset in the simulator: 3.155 to 3.420 lines per cycle (median 3.282); 8.6 to 10.3% misses and merges; every hit 11 cycles
