@@ -572,7 +572,7 @@ module texture_cache_tb;
   function automatic bit walk_in_flight(int k, block_key_t key);
     if (l1_in_flight[k].exists(key))
       return 1;
-    foreach (l1_stream[k][i])
+    for (int i = 0; i < l1_stream[k].size(); i++)
       if (key_of(l1_stream[k][i].fmt, l1_stream[k][i].addr) == key)
         return 1;
     return 0;
