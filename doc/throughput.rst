@@ -52,11 +52,12 @@ that varies one of these figures says so.
 
 * *Texture walk.* Each SM walks spans of eight blocks of a block-linear
   texture in bank order. A span is new with probability 0.08, and then all
-  eight blocks miss. Otherwise it is one of the SM's last eight spans, or
-  with probability 0.05 one of a neighbour's, which can merge into the
-  neighbour's fetch. This gives 10% misses and merges. The walk with the
-  L1 and L2 figures above is the workload on which the cache must return
-  3.2 lines a cycle.
+  eight blocks miss. Otherwise it is one of the eight spans that the SM took
+  before its newest two, or with probability 0.05 one of a neighbour's last
+  ten, which can merge into the neighbour's fetch. The newest two are left
+  out because the SM's own L1 still holds them and sends no miss for them.
+  This gives 10% misses and merges. The walk with the L1 and L2 figures
+  above is the workload on which the cache must return 3.2 lines a cycle.
 * *Random banks.* Each request draws its bank. Its block is new with
   probability 0.08, otherwise a block used before on that bank.
 * *2D footprints.* Footprints of 1x1 to 2x2 blocks inside a tile of 4x2
