@@ -158,7 +158,8 @@ same form.
      - high
      - An entry is freed once its last waiter is in a fill buffer; the line
        stays pinned by the buffers and by fill returns in flight.
-     - bench ``workload`` (3.09 to 3.56 lines a cycle); bench
+     - bench ``workload`` on the texture walk of the throughput note
+       (3.310 lines a cycle, mean of six walks, commit 5cd32ef); bench
        ``replacement`` (pinning by waiting fills); bank assertion that no
        fill reads a line chosen as a victim after its push
    * - C-3
