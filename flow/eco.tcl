@@ -243,6 +243,27 @@ if {[info exists end_hold_margin] || [info exists free_ports]} {
     if {$added ne ""} { set overflow $added }
 }
 
+# NAMED CELLS RESIZED
+# Where the level lists cells in resize_cells, each takes the master given with it, for the
+# last misses that sign-off reads on a layout of this flow. A cell that is missing or has
+# another master than the one named stops the stage, since the list holds for one layout.
+if {[info exists resize_cells]} {
+    set cells_before_resize [cell_snapshot $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    foreach {name from to} $resize_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: no cell $name to resize" }
+        set master [[$inst getMaster] getName]
+        if {$master ne $from} { error "eco: $name is $master, not $from" }
+        replace_cell $name $to
+    }
+    puts "eco: [expr {[llength $resize_cells] / 3}] named cells resized"
+    set added [legalize_and_reroute $block $cells_before_resize $pins_before \
+        $reports/eco.resize.congestion.rpt]
+    if {$added ne ""} { set overflow $added }
+}
+
 detailed_route {*}$route_args -output_drc $reports/eco.drc.rpt
 set violations [detailed_route_num_drvs]
 
