@@ -2224,6 +2224,7 @@ module texture_cache_tb;
     model_on = 0;
     evict_waiting_round();
     waiting_order_rounds();
+    waiting_order_spread();
     check_counters();
   endtask
 
@@ -2395,6 +2396,317 @@ module texture_cache_tb;
                                       key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]), returns_of(all_blocks[i], 0)));
     $display("waiting order: %0d of %0d freed ways went to the oldest waiting miss; most times one miss was passed over: %0d",
              served_in_order, ORDER_ROUNDS, most_passed);
+  endtask
+
+  // WAITING ORDER ACROSS ENTRIES
+  // The rule of the step above in every bank at once, over many pairs of miss entries.
+  // Each round fills the table of every bank with held misses in consecutive slots,
+  // misses of set S and of other sets, one set each, in a random order. The first four
+  // misses of S to be accepted pin its ways and the later ones wait. The misses of other
+  // sets are then released in a random order. While the table has room below the hold,
+  // each release is followed by a new held miss of S, which waits too. Last, the ways of
+  // S are released one at a time, and each must go to the oldest waiting miss of S, whose
+  // L2 request is the next one of S in that bank.
+  // The check uses only the order of acceptance at the SM ports and the L2 requests. The
+  // mix of rounds is there for the pairs of entries that meet: the bank holds its
+  // requests from the tenth entry in use on, so only a burst reaches entries 10 to 15.
+  // Even rounds burst 16 misses, 10 to 14 of them of S, for many waiting entries. Odd
+  // rounds burst 10, 5 or 6 of S, and follow every release with a new miss of S, so that
+  // entries are allocated out of the order of their indices. The tag of each L2 request
+  // names the entry, from which the step counts the pairs of entries compared.
+  localparam logic [33:0] SPREAD_BASE = 34'h0_E200_0000;
+  localparam int SPREAD_SET_S = 45;
+  localparam int SPREAD_ROUNDS = 10;
+  localparam int SPREAD_IN_USE = 10;
+
+  bit spread_on;
+  longint spread_accepted [block_key_t];
+  int spread_entry [block_key_t];
+
+  always @(posedge clk) begin
+    if (rst_n && spread_on) begin
+      for (int k = 0; k < SMS; k++)
+        if (dut_req_valid[k] === 1'b1 && sm_req_ready[k] === 1'b1)
+          spread_accepted[key_of(dut_req_data[k][36:34], dut_req_data[k][33:0])] = cycle;
+      if (l2_req_valid === 1'b1 && l2_req_ready === 1'b1)
+        spread_entry[key_of(l2_req_data[36:34], l2_req_data[33:0])] = int'(l2_req_data[40:37]);
+    end
+  end
+
+  function automatic block_key_t spread_block(int bank, int set, int serial);
+    return key_of(FMT_BC1, SPREAD_BASE + 34'(512 * serial) + 34'(index_of(set, bank)));
+  endfunction
+
+  function automatic longint spread_accept_cycle(block_key_t key);
+    return spread_accepted.exists(key) ? spread_accepted[key] : 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic bit spread_fetched(block_key_t key);
+    return spread_entry.exists(key);
+  endfunction
+
+  function automatic string spread_text(block_key_t key);
+    return $sformatf("%s (accepted in cycle %0d, entry %s)", key_text(key),
+                     spread_accepted.exists(key) ? spread_accepted[key] : longint'(-1),
+                     spread_entry.exists(key) ? $sformatf("%0d", spread_entry[key]) : "not yet known");
+  endfunction
+
+  task automatic spread_miss(int sm, block_key_t key, ref block_key_t all_blocks [$]);
+    l2_hold[key] = 1;
+    push_key(sm, key);
+    all_blocks.push_back(key);
+  endtask
+
+  task automatic waiting_order_spread();
+    block_key_t older [BANKS][$];          // oldest waiting miss at each release
+    block_key_t younger [BANKS][$];        // another miss waiting beside it
+    bit compared [BANKS][16][16];          // [bank][older entry][younger entry]
+    int serial;
+    int releases;
+    int in_order;
+    int fewest_pairs;
+    int most_pairs;
+    int fewest_oriented;
+    int rounds;
+
+    rounds = SPREAD_ROUNDS;
+    void'($value$plusargs("spread_rounds=%d", rounds));
+    u_scoreboard.logging = 1;
+    spread_accepted.delete();
+    spread_entry.delete();
+    spread_on = 1;
+    serial = 0;
+    releases = 0;
+    in_order = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      block_key_t all_blocks [$];
+      block_key_t fillers [BANKS][$];
+      int refills [BANKS];
+      block_key_t misses [BANKS][$];       // every miss of S in the round
+      block_key_t holders [BANKS][$];      // blocks of S holding a way, oldest first
+      block_key_t waiters [BANKS][$];      // in order of acceptance
+      int most_fillers;
+      bit pending;
+      int waited;
+
+      // The logs are emptied in every round, because the waits below search them in every cycle.
+      u_scoreboard.return_log.delete();
+      u_scoreboard.fetch_log.delete();
+
+      // burst of held misses
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int size;
+        bit is_s [$];
+        int s_count;
+        size = round % 2 == 0 ? 16 : 10;
+        s_count = round % 2 == 0 ? 10 + int'(test_draw(5)) : 5 + int'(test_draw(2));
+        for (int i = 0; i < size; i++)
+          is_s.push_back(i < s_count);
+        for (int i = size - 1; i > 0; i--) begin
+          int j;
+          bit swap;
+          j = int'(test_draw(i + 1));
+          swap = is_s[i];
+          is_s[i] = is_s[j];
+          is_s[j] = swap;
+        end
+        foreach (is_s[i]) begin
+          block_key_t key;
+          if (is_s[i]) begin
+            key = spread_block(bank, SPREAD_SET_S, serial++);
+            misses[bank].push_back(key);
+          end else begin
+            key = spread_block(bank, (SPREAD_SET_S + 1 + fillers[bank].size()) % 64, serial++);
+            fillers[bank].push_back(key);
+          end
+          spread_miss((bank + i) % SMS, key, all_blocks);
+        end
+      end
+      waited = 0;
+      while (stream_total() != 0 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // other sets released in random order
+      most_fillers = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = fillers[bank].size() - 1; i > 0; i--) begin
+          int j;
+          block_key_t swap;
+          j = int'(test_draw(i + 1));
+          swap = fillers[bank][i];
+          fillers[bank][i] = fillers[bank][j];
+          fillers[bank][j] = swap;
+        end
+        if (fillers[bank].size() > most_fillers)
+          most_fillers = fillers[bank].size();
+        refills[bank] = SPREAD_IN_USE - misses[bank].size();
+        if (refills[bank] > fillers[bank].size())
+          refills[bank] = fillers[bank].size();
+        if (refills[bank] < 0)
+          refills[bank] = 0;
+      end
+      for (int n = 0; n < most_fillers; n++) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          if (n < fillers[bank].size())
+            l2_hold.delete(fillers[bank][n]);
+        waited = 0;
+        pending = 1;
+        while (pending && waited < 600) begin
+          @(posedge clk);
+          waited++;
+          pending = 0;
+          for (int bank = 0; bank < BANKS; bank++)
+            if (n < fillers[bank].size() && returns_of(fillers[bank][n], 0) == 0)
+              pending = 1;
+        end
+        if (pending)
+          report_error(cycle, $sformatf("waiting order across entries, round %0d: a released miss of another set has no fill return within 600 cycles", round));
+        repeat (4) @(posedge clk);
+
+        for (int bank = 0; bank < BANKS; bank++)
+          if (n < fillers[bank].size() && n >= fillers[bank].size() - refills[bank]) begin
+            misses[bank].push_back(spread_block(bank, SPREAD_SET_S, serial++));
+            spread_miss(int'(test_draw(SMS)), misses[bank][$], all_blocks);
+          end
+        repeat (24) @(posedge clk);
+      end
+      wait_accepted($sformatf("waiting order across entries, round %0d", round), 2000);
+      repeat (24) @(posedge clk);
+
+      // pins and waiters by acceptance
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = 1; i < misses[bank].size(); i++)
+          for (int j = i; j > 0 && spread_accept_cycle(misses[bank][j]) < spread_accept_cycle(misses[bank][j - 1]); j--) begin
+            block_key_t swap;
+            swap = misses[bank][j];
+            misses[bank][j] = misses[bank][j - 1];
+            misses[bank][j - 1] = swap;
+          end
+        foreach (misses[bank][i]) begin
+          if (i < 4) begin
+            holders[bank].push_back(misses[bank][i]);
+            if (!spread_fetched(misses[bank][i]))
+              report_error(cycle, $sformatf("waiting order across entries, round %0d: no L2 request for %s, a miss into a set with a free way",
+                                            round, spread_text(misses[bank][i])));
+          end else begin
+            waiters[bank].push_back(misses[bank][i]);
+            if (spread_fetched(misses[bank][i]))
+              report_error(cycle, $sformatf("waiting order across entries, round %0d: L2 request for %s while every way of its set is pinned",
+                                            round, spread_text(misses[bank][i])));
+          end
+        end
+      end
+
+      // ways of S released one at a time
+      pending = 1;
+      while (pending) begin
+        bit released [BANKS];
+        bit served [BANKS];
+
+        for (int bank = 0; bank < BANKS; bank++) begin
+          released[bank] = waiters[bank].size() != 0;
+          served[bank] = 0;
+          if (released[bank]) begin
+            l2_hold.delete(holders[bank].pop_front());
+            releases++;
+            for (int i = 1; i < waiters[bank].size(); i++) begin
+              older[bank].push_back(waiters[bank][0]);
+              younger[bank].push_back(waiters[bank][i]);
+            end
+          end
+        end
+
+        waited = 0;
+        pending = 1;
+        while (pending && waited < 600) begin
+          @(posedge clk);
+          waited++;
+          pending = 0;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (released[bank] && !served[bank])
+              foreach (waiters[bank][i])
+                if (spread_fetched(waiters[bank][i]))
+                  served[bank] = 1;
+            if (released[bank] && !served[bank])
+              pending = 1;
+          end
+        end
+        repeat (8) @(posedge clk);
+
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int taken [$];
+          if (!released[bank])
+            continue;
+          foreach (waiters[bank][i])
+            if (spread_fetched(waiters[bank][i]))
+              taken.push_back(i);
+          if (taken.size() == 0) begin
+            report_error(cycle, $sformatf("waiting order across entries, round %0d: bank %0d freed a way of set %0d, and no waiting miss took it within 600 cycles; the oldest waiting is %s",
+                                          round, bank, SPREAD_SET_S, spread_text(waiters[bank][0])));
+            foreach (waiters[bank][i])
+              l2_hold.delete(waiters[bank][i]);
+            waiters[bank].delete();
+            continue;
+          end
+          if (taken.size() > 1 || taken[0] != 0)
+            report_error(cycle, $sformatf("waiting order across entries, round %0d: bank %0d freed one way of set %0d, and it went to %s (%0d waiting misses sent L2 requests); the oldest waiting is %s",
+                                          round, bank, SPREAD_SET_S, spread_text(waiters[bank][taken[0]]), taken.size(),
+                                          spread_text(waiters[bank][0])));
+          else
+            in_order++;
+          for (int i = taken.size() - 1; i >= 0; i--) begin
+            holders[bank].push_back(waiters[bank][taken[i]]);
+            waiters[bank].delete(taken[i]);
+          end
+        end
+
+        pending = 0;
+        for (int bank = 0; bank < BANKS; bank++)
+          if (waiters[bank].size() != 0)
+            pending = 1;
+      end
+
+      for (int bank = 0; bank < BANKS; bank++)
+        foreach (holders[bank][i])
+          l2_hold.delete(holders[bank][i]);
+      wait_drained($sformatf("waiting order across entries, round %0d", round), 4000);
+
+      // every block fetched and returned once
+      foreach (all_blocks[i])
+        if (u_scoreboard.fetch_count(all_blocks[i]) != 1 || returns_of(all_blocks[i], 0) != 1)
+          report_error(cycle, $sformatf("waiting order across entries, round %0d: %s fetched %0d times and returned %0d times, expected once each",
+                                        round, key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]),
+                                        returns_of(all_blocks[i], 0)));
+    end
+
+    // pairs of entries compared
+    fewest_pairs = 120;
+    most_pairs = 0;
+    fewest_oriented = 240;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int pairs;
+      int oriented;
+      foreach (older[bank][i])
+        if (spread_entry.exists(older[bank][i]) && spread_entry.exists(younger[bank][i]))
+          compared[bank][spread_entry[older[bank][i]]][spread_entry[younger[bank][i]]] = 1;
+      pairs = 0;
+      oriented = 0;
+      for (int a = 0; a < 16; a++)
+        for (int b = a + 1; b < 16; b++) begin
+          pairs += compared[bank][a][b] || compared[bank][b][a];
+          oriented += compared[bank][a][b] + compared[bank][b][a];
+        end
+      $display("waiting order across entries: bank %0d compared %0d of 120 pairs of entries, %0d of 240 counting which was older", bank, pairs, oriented);
+      fewest_pairs = pairs < fewest_pairs ? pairs : fewest_pairs;
+      most_pairs = pairs > most_pairs ? pairs : most_pairs;
+      fewest_oriented = oriented < fewest_oriented ? oriented : fewest_oriented;
+    end
+    $display("waiting order across entries: %0d of %0d freed ways went to the oldest waiting miss; pairs of entries compared per bank %0d to %0d of 120, at least %0d of 240 counting which was older",
+             in_order, releases, fewest_pairs, most_pairs, fewest_oriented);
+    spread_on = 0;
   endtask
 
   // REGISTER READ CUT BY A CORE RESET
