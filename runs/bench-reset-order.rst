@@ -115,3 +115,91 @@ Weaknesses
   than the count.
 * Coverage, mutants and the gate-level runs were not run for the longer runs.
   ``reset_core`` now takes 46,704 cycles, against 15,424 for ``workload``.
+
+Waiting order across entries
+----------------------------
+
+The sign-off's mutant check left a survivor in the age matrix of the miss
+table: ``u_bank6.u_miss.g_age_row[7].g_age_bit[11].later_q`` inverted.
+``waiting_order_rounds`` runs in bank 3 only, and its waiting misses meet in
+few pairs of entries. An age bit only decides a way when one of its two
+entries holds the oldest waiting miss of the set and the other waits too.
+
+``replacement`` now ends with ``waiting_order_spread``, which checks the same
+rule of the interface (Where requests meet) in all eight banks at once, set 45
+in each. Every round fills each bank with held misses in consecutive slots,
+misses of set 45 and of other sets in a seeded random order. The first four
+misses of set 45 pin its ways and the later ones wait. The misses of other
+sets are released in a random order. While the table has room below the hold,
+each release is followed by a new held miss of set 45. The ways of set 45 are
+then released one at a time, and the next L2 request of the set must come
+from the oldest waiting miss, by acceptance at the SM port. Even rounds burst
+16 misses, 10 to 14 of them of set 45, since only a burst reaches entries 10
+to 15. Odd rounds burst 10, 5 or 6 of set 45, and follow each release with a
+new miss, so that entries are allocated out of the order of their indices.
+There are ten rounds; ``+spread_rounds=N`` changes the count. The step reads
+the entries from the tags of the L2 requests and reports the pairs compared.
+
+Seed 1, Verilator built as signoff builds the bench. The mutants were made
+in a scratch copy of rtl/ outside the tree, where a plusarg picks the bank
+and the bit to invert. That copy was never committed. "Before" is the bench
+of 1f592a0.
+
+================================== ================== ==================================================
+RTL                                bench before       bench after
+================================== ================== ==================================================
+as committed                       BENCH PASS, 23,528 BENCH PASS, 37,244 cycles. "547 of 547 freed
+                                   cycles, 2.9 s cpu  ways went to the oldest waiting miss; pairs of
+                                                      entries compared per bank 71 to 87 of 120"
+                                                      (bank 6: 82). 4.8 s cpu
+bank 6, ``later[7][11]`` inverted  BENCH PASS         Exit 1 at cycle 23,972, in round 0:
+                                                      "Assertion failed in ... u_bank6.u_miss.
+                                                      a_retry_one". With ``+verilator+noassert``:
+                                                      BENCH FAIL, "bank 6 freed a way of set 45, and
+                                                      no waiting miss took it within 600 cycles"
+bank 1, ``later[12][15]`` inverted BENCH PASS         Exit 1, ``a_retry_one`` in bank 1, after the
+                                                      bench's "bank 1 freed one way of set 45, and it
+                                                      went to ... entry 15 ...; the oldest waiting is
+                                                      ..." (round 2). With ``+verilator+noassert``:
+                                                      BENCH FAIL, 21 errors
+================================== ================== ==================================================
+
+Six more single inversions, run on the new bench only:
+
+========================= =========================== ====================================
+inverted bit              as built                    ``+verilator+noassert``
+========================= =========================== ====================================
+bank 0, ``later[10][13]`` exit 1, ``a_retry_one``     BENCH FAIL, 20 errors
+bank 2, ``later[0][5]``   BENCH FAIL, 1 error         BENCH FAIL, 1 error
+bank 3, ``later[0][1]``   exit 1, ``a_retry_one``     BENCH FAIL, 20 errors, the
+                                                      first in ``waiting_order_rounds``
+bank 4, ``later[3][9]``   exit 1, ``a_retry_one``     BENCH FAIL, 20 errors
+bank 5, ``later[1][2]``   BENCH PASS                  BENCH PASS
+bank 7, ``later[14][15]`` BENCH FAIL, 3 errors        BENCH FAIL, 3 errors
+========================= =========================== ====================================
+
+On commit dfd5c3b the signoff check ``--only lock,design,bench`` passes
+lock, design and bench (16 of 16 items, all twelve runs, 92 s against 108 s
+for 1f592a0, both on a busy machine). The twelve runs took 30.6 s cpu against
+28.3 s. ``replacement`` took 4.8 s cpu in that check, against 2.9 s. Run
+alone and back to back with the old bench, it took 4.0 and 4.7 s against 2.9
+and 2.6 s. The cpu figures of the table come from these two signoff runs. The simulator of tools/tools.mk gives the same pair counts and 37,244
+cycles, and exits 0.
+
+::
+
+  signoff run signoff/texture_cache.toml --only lock,design,bench --out /var/cache/h-order2/so
+  # mutants: signoff's verilator command with rtl/ from the scratch copy
+  obj/bench +verilator+seed+1 +test=replacement +period_ns=0.69 +mut_bank=6 +mut_a=7 +mut_b=11 [+verilator+noassert]
+  $(SIMULATOR) -f FILES.f --top texture_cache_tb --seed 1 +test=replacement   # tools/tools.mk
+
+Unchecked and weak:
+
+* Pairs of entries 0 to 3 seldom meet, because the first misses of a burst
+  tend to pin the ways. The bank 5 ``[1][2]`` inversion passes the bench at
+  seed 1, with and without assertions.
+* Entries 10 to 15 are only reached by a burst of even rounds, which has no
+  refills, so in each of their pairs the lower entry was always the older. A
+  bit stuck at the value for that order would pass.
+* The sign-off's mutant check itself was not rerun, and no other seed was
+  run.
