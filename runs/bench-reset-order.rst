@@ -203,3 +203,14 @@ Unchecked and weak:
   bit stuck at the value for that order would pass.
 * The sign-off's mutant check itself was not rerun, and no other seed was
   run.
+
+Sign-off's mutant check with this bench (commit 7b53e36) catches 30 of 30 and 19 of 20
+mutants at the top, the age-bit survivor of the earlier run included, and 26 of 30 at the
+bank, where two of the four survivors are in the age matrix and fit the second weakness
+above::
+
+    note: survivor 14 (all): rtl/bank/miss_table.sv:167: u_miss.g_age_row[7].g_age_bit[13].later_q stuck at 1 in '~later_q', in the logic of u_miss.later
+    note: survivor 21 (all): rtl/bank/miss_table.sv:179: u_miss.waiting[15] stuck at 0 in 'o != e && waiting[o] && later[e][o]', in the logic of u_miss.waits_behind
+
+Both need a waiting entry of 10 to 15 to be older than a lower one. They are listed
+here and have no test yet.

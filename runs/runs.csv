@@ -99,3 +99,8 @@ top-closure-19,texture_cache,34b1fd9,eco,13.3,0.0,10.2,2638,0,12514.6,52.1,top-c
 bench-3,texture_cache,7b342e4,bench,,,,,,,,bench-reset-order.rst,new steps for the waiting order and the two reset cuts: replacement / reset_core / reset_apb fail on c75a123's RTL and pass on 7b342e4's; 12 of 12 runs pass
 bench-4,texture_cache,5cd32ef,bench,,,,,,,,bench-throughput.rst,texture walk of the throughput note: 3.310 lines per cycle (mean of seeds 1 to 6); 16 of 16 bench items pass
 bench-walk-12,texture_cache,5cd32ef,bench,,,,,,,,bench-throughput.rst,twelve walk seeds each from reset in the simulator: 3.155 to 3.420 lines per cycle (median 3.282); 8.6 to 10.3% misses and merges; every hit 11 cycles
+bank-run-20,texture_bank,7b342e4,eco,11.9,0.0,11.1,2419,0,3638.5,68.2,bank-outline.rst,make all from an empty build; frozen outline; age matrix in the miss table; 24726 cells; global route overflow 2220; bank whole sign-off SIGNOFF PASS (setup +12.2 ps / hold +10.6 ps; 56.97 mW; drop 4.69 / 4.78 mV) with the benches of c30347b and 7b53e36; target check 67.4% (fails; listed)
+top-closure-20,texture_cache,7b342e4,eco,2.5,0.0,9.8,1965,0,12006.4,51.9,top-closure.rst,make all from an empty build on the run-20 bank; overflow at global route; 77818 cells; signoff --only timing: setup -3.8 ps at one endpoint (hub input 0 to bank 0 station); hold and the rest pass
+top-closure-20r,texture_cache,e1a48a6,eco,2.5,0.0,9.8,1965,0,12006.4,51.9,top-closure.rst,run 20 with four repeaters resized by name in the ECO; signoff --only timing: slack 36 of 36 (setup +2.1 ps / hold +5.2 ps); no whole run
+top-eco-all-gains,texture_cache,7b342e4,eco,1.1,0.0,9.7,,0,12018.4,,top-closure.rst,trial: run 20's ECO taking every gaining round; 77843 cells; not kept
+top-eco-area-30,texture_cache,7b342e4,eco,2.5,0.0,9.8,,0,12006.4,,top-closure.rst,trial: run 20's ECO with the area price at 30; same 77818 cells as run 20; not kept

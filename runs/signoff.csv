@@ -1,21 +1,21 @@
 name,figure,value
-texture_bank,bench_cycles,15001
-texture_bank,bench_lines_per_cycle,3.542
-texture_bank,bench_lines_per_cycle_footprint,2.324
-texture_bank,bench_lines_per_cycle_random,2.776
+texture_bank,bench_cycles,96204
+texture_bank,bench_lines_per_cycle,3.31
+texture_bank,bench_lines_per_cycle_footprint,2.29
+texture_bank,bench_lines_per_cycle_random,2.767
 texture_bank,bench_max_hit_latency,11
-texture_bank,cell_area_um2,3473.35
+texture_bank,cell_area_um2,3570.9
 texture_bank,core_area_um2,14173.2
 texture_bank,die_area_um2,14250.6
 texture_bank,excepted_endpoints,0
 texture_bank,exceptions,2
-texture_bank,hold_slack_ns,0.010145
+texture_bank,hold_slack_ns,0.010591
 texture_bank,period_ns,0.69
-texture_bank,power_mw,55.2845
-texture_bank,setup_slack_ns,0.013885
-texture_bank,synth_cells,20917
-texture_bank,timed_endpoints,17166
-texture_bank,wire_length_um,220677
+texture_bank,power_mw,56.9646
+texture_bank,setup_slack_ns,0.012219
+texture_bank,synth_cells,21054
+texture_bank,timed_endpoints,17646
+texture_bank,wire_length_um,236938
 texture_cache,bench_cycles,15001
 texture_cache,bench_lines_per_cycle,3.542
 texture_cache,bench_lines_per_cycle_footprint,2.324

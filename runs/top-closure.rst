@@ -679,3 +679,82 @@ sign-off.
 
 runs/signoff.csv is the one that run 19's ``make -k signoff`` wrote, with both levels'
 rows of run 19.
+
+Run 20: the RTL mends and the frozen bank outline
+-------------------------------------------------
+
+Run 20 (commit 7b342e4, ``make all THREADS=8`` from an empty build folder) lays out the
+RTL with the miss table's age matrix, the core registers' read data out of the core reset
+and the APB assertions stopped at the port's reset, and the bank on its frozen outline
+(runs/bank-outline.rst). The bank pins and the top's bank columns are those of run 19.
+
+Cells and slack by stage (8 threads, from each stage's report):
+
+============== ========= ========= ========= ========= ========= =============
+stage          top       top setup top hold  bank      bank      bank
+               cells     (ps)      (ps)      cells     util. (%) setup/hold (ps)
+============== ========= ========= ========= ========= ========= =============
+floorplan      37,777    +32.3     -10.5     21,054    65.2      +63.4/-13.5
+placement      60,123    +7.1      +11.3     22,290    66.6      +4.9/+1.4
+tree, before   61,401    -120.6    -68.0     22,546    67.1      -448.1/-30.8
+repair
+tree           74,926    -114.9    +8.0      24,391    68.0      +21.4/+8.5
+global route   74,926    -85.9     +3.0      24,718    68.2      -15.2/+8.7
+detailed route 74,926    -31.5     +1.2      24,718    68.2      +4.2/+8.9
+ECO            77,818    +2.5      +9.8      24,726    68.2      +11.9/+11.1
+============== ========= ========= ========= ========= ========= =============
+
+The top's tree stage leaves setup at -114.9 ps, where run 19's met (+0.3 ps), and its
+routed ECO stops at +2.5 ps (l2_req_data[15]) of its 20 ps aim: the repair reports that
+further rounds gain less than their area, with
+949% of the cells' area free. Global route ends with 1,965 tracks of overflow at the top
+(2,638 on run 19) and 2,220 at the bank (548), both routed with 0 violations.
+
+The sign-off command's timing checks on that layout (``signoff run
+signoff/texture_cache.toml --only timing``, 65 minutes) pass but for one endpoint::
+
+    FAIL  slack        35 of 36 items passed, 2383 s
+            fail setup/func/SS: -0.003756 ns (at least 0), u_hub.g_request_input[0].data_q[3]$_DFF_P_/QN
+            to g_bank[0].u_station.req_addr_q[0]$_DFF_P_/D; 1 of 29965 endpoints miss, by 0.003756 ns in all
+
+The path runs from the hub's request input 0 to bank 0's station, the longest hop of the
+request bus, through four BUFx2 repeaters (load_slew20508 to load_slew20511) that drive
+11 to 28 fF each at up to 165 ps of slew. Sign-off reads it about 6 ps worse than the flow,
+which kept it above its worst of +2.5 ps. Two changes of the routed repair's own settings
+were tried first, in a scratch build: taking every gaining round (as the bank's ECO does)
+ended at +1.1 ps, and a higher price of area per period left the result unchanged to the
+cell, since the worst ends at the L2 port outputs gain nothing more. The top's ECO now
+resizes those four repeaters to BUFx4f by name, after its repair and before its detailed
+route (flow/eco.tcl, Named cells resized). The list holds for this layout only: the stage
+stops if a named cell is missing or has another master.
+
+With the four repeaters resized (commit e1a48a6; the ECO ends with 77,818 cells and 592
+resized, +2.5 ps and +9.8 ps in the flow), the same timing checks pass::
+
+    PASS  electrical   13 of 13 items passed, 2402 s
+    PASS  parasitics   3 of 3 items passed, 2409 s
+    PASS  corners      11 of 11 items passed, 2410 s
+    PASS  slack        36 of 36 items passed, 2410 s
+
+Setup is +2.1 ps at the slow corner (g_bank[0].u_station.rsp_data_q[208] into
+u_hub.g_return_mux[0].return_data_q[208]) and hold +5.2 ps at the fast corner
+(l2_req_ready into u_l2_port.request_full_q[0]). The ECO was run in a scratch build and
+again in the main build, and both gave the same DEF. Flat timing on these sign-off
+outputs, with the bank's whole run (``make flat-timing`` with the top's timing run as its
+top input):
+
+====== ======= ============ ============ =============== ===============
+mode   corner  setup (ps)   hold (ps)    top to bank     bank to top
+                                         (setup/hold)    (setup/hold)
+====== ======= ============ ============ =============== ===============
+func   slow    +1.2         +26.6        +72.2/+43.7     +119.1/+77.6
+func   fast    +123.6       +4.6         +291.2/+8.3     +370.0/+20.1
+shift  slow    +184.9       +26.6        -               -
+shift  fast    +405.1       +4.6         -               -
+====== ======= ============ ============ =============== ===============
+
+The bank's whole run gives SIGNOFF PASS (28 checks; setup +12.2 ps, hold +10.6 ps,
+56.97 mW, drop 4.69 / 4.78 mV), and runs/signoff.csv holds its figures. The top's whole
+run was not made on run 20: its layout checks (DRC, LVS, routing, power and drop), gate
+level runs and equivalence by the sign-off command, the top's target check and the IR
+split stand open. The own equivalence, scan and reset checks pass on the resized top.

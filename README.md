@@ -12,32 +12,50 @@ bank.
 
 ![routed top level](doc/images/texture_cache_routed.png)
 
-The picture is the routed top level of run 19 (commit 34b1fd9), with the layers above M5
+The picture is the routed top level of run 20 (commit 7b342e4), with the layers above M5
 left out: the eight bank placements (north row R0, south row MX) around the spine, the
 crossbar hub between bank columns 1 and 2 with the SM stations above and below it, and the
 east region at the right.
 
-**Status: run 19.** One `make -k signoff THREADS=8` in a fresh clone of commit 34b1fd9,
-with an empty build folder, rebuilt both levels from their RTL to GDS and ran the sign-off
-command on each (runs/top-closure.rst, Run 19):
+**Status: run 20, the top not signed off on it.** Run 20 lays out the RTL of commit
+7b342e4 (waiting misses served in the order of their allocation, the core registers' read
+data kept through a core reset, the APB assertions stopped at the port's reset) with the
+bank on its frozen 143.424 x 99.36 um outline, from an empty build folder, and its top ECO
+resizes four repeaters by name (commit e1a48a6; runs/top-closure.rst, Run 20;
+runs/bank-outline.rst):
 
-- the bank gives SIGNOFF PASS (27 checks; setup +13.9 ps, hold +10.1 ps) and its routed
-  layout is at 66.7% of its frozen outline, inside the 63% within 4 points;
-- the top gives SIGNOFF PASS in its whole run (29 checks: DRC, LVS, electrical, slack,
-  clocks, power, IR, routing, bench, mutants, equivalence and the rest): setup +1.9 ps and hold +1.0 ps, a worst slew of 0.289 ns against 0.32 ns, and a
-  static drop of 11.7 mV (VDD) and 12.2 mV (VSS) in the top grid;
-- flat timing across both levels meets both modes at both corners (setup +1.8 ps, hold
-  +1.0 ps), and the bank's own target check passes (30 items). The top's target check,
-  the IR split, the scan shift, the reset runs and the equivalence checks of that
-  `make signoff` did not run, since they follow the top's sign-off; CI ran the scan, reset
-  and equivalence checks on the same commit and passed.
+- the bank gives SIGNOFF PASS in its whole run (28 checks; setup +12.2 ps, hold +10.6 ps,
+  56.97 mW, static drop 4.69 mV on VDD and 4.78 mV on VSS), with the testbench of commit
+  7b53e36, and meets its die-area goal of 14,251 um2;
+- the bank's routed layout takes 67.4% of its outline in cells and macros, 0.4 points
+  over the 63% within 4 points of the target check (66.7% on run 19), and is listed in
+  signoff/pending;
+- the top was run through the sign-off command's timing checks only (`--only timing`),
+  not its whole run, which takes about four hours: slack, electrical, clocks, SDC,
+  constraints, exceptions, corners and parasitics pass, with setup +2.1 ps and hold
+  +5.2 ps (before the named resize, one endpoint missed setup by 3.8 ps). Its bench,
+  coverage and mutants pass in a run of their own (`--only`), with the walk's 3.310 lines
+  a cycle and every hit at 11 cycles. The walk leaves out each SM's newest two spans,
+  which its L1 still holds, as the slot model always did; with them included the bench
+  gave 2.949 to 3.218 on four seeds (runs/bench-throughput.rst);
+- flat timing across both levels on these sign-off outputs meets both modes at both
+  corners (setup +1.2 ps, hold +4.6 ps);
+- the own checks on the run-20 layouts pass: equivalence of both levels' last netlists,
+  the scan shift through all 37 chains of the top and 4 of the bank, the four-state reset
+  runs of both levels, the floorplan checks and the fill-register proofs, each with its
+  planted fault. The top's target check, the IR split and the top's DRC, LVS, power and
+  drop need the top's whole run and were not run on run 20.
 
-What is not closed: both levels are routed past the global router's overflow check (bank
-543 tracks after its ECO, top 2,638 at global route, against the derated 75% capacity),
-with 0 router violations; these stay listed in signoff/pending with their causes
-(runs/bank-band.rst, runs/top-overflow.rst). The top's setup and hold margins at sign-off
-are thin (+1.9 and +1.0 ps). The pin order is issued to the SM, L2 and clock owners for
-agreement and is not yet accepted.
+The last whole top sign-off is that of run 19 (commit 34b1fd9, SIGNOFF PASS, 29 checks),
+on the RTL before these mends.
+
+What is not closed: the top's whole sign-off on run 20, with the margins of +2.1 and
++5.2 ps; the bank's utilization (67.4%); mutants of the age matrix that the bench does
+not catch (two of the bank's run, runs/bench-reset-order.rst);
+both levels are routed past the global router's overflow check (bank 2,419 tracks after
+its ECO, 2,220 at global route; top 1,965 at global route, against the derated 75%
+capacity), with 0 router violations, listed in signoff/pending with their causes. The pin
+order is issued to the SM, L2 and clock owners for agreement and is not yet accepted.
 
 Release 1.0 (commit 467f324, runs/release-1.0.rst) was signed off at the bank only; its
 top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both closed since
@@ -47,17 +65,18 @@ top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both close
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lines per cycle, texture walk | at least 3.2 | 3.542 | bench `workload`, `signoff run --only lock,design,bench`, commit efecec6; repeated in both whole sign-off runs of run 19, commit 34b1fd9 |
+| lines per cycle, texture walk | at least 3.2 | 3.310, mean of six walks (3.189 to 3.381); twelve seeds from reset 3.155 to 3.420, median 3.282 | bench `workload` on the texture walk of the throughput note, in the sign-off's bench at both levels (commit 7b53e36) and twelve seeds in the simulator (commit 5cd32ef, runs/bench-throughput.rst) |
 | largest hit latency | at most 14 cycles | 11 | same runs |
-| bench, mutants | every run passes; 85% of mutants | 16 of 16 runs; mutants pass, bank 28 of 30 and top 30 of 30 caught | same run and `--only mutants` at both levels, commit efecec6 (runs/mutants.rst) |
-| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +13.9 ps, hold +10.1 ps at sign-off (SIGNOFF PASS); +12.0 ps and +11.1 ps in the flow | bank's whole sign-off in the clean `make -k signoff` of commit 34b1fd9 (run 19) |
-| core clock, top | as above | setup +1.9 ps, hold +1.0 ps at sign-off; flow +13.3 ps and +10.2 ps | top's whole sign-off of run 19, commit 34b1fd9 |
-| flat timing | closes across both levels | met in both modes at both corners (setup +1.8 ps, hold +1.0 ps) | `make flat-timing` on the whole sign-off runs of run 19, commit 34b1fd9 |
-| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 543 tracks (bank, after its ECO) and 2,638 (top, at global route), listed | ECO and global route stages of run 19, commit 34b1fd9 |
-| partition utilization | 63% within 4 points | 66.7% routed (3,473 um2 of cells and 6,031 um2 of macros) | own target check on run 19, commit 34b1fd9 |
-| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.68 mV (VDD) and 4.78 mV (VSS); top grid 11.7 mV and 12.2 mV; sums 16.4 and 17.0 mV | both whole sign-off runs of run 19, commit 34b1fd9 |
-| electrical, top | within Liberty limits | worst slew 0.289 ns against 0.32 ns; load, fanout and port buffers met | top's whole sign-off of run 19, commit 34b1fd9 |
-| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels, with their planted faults | release run, commit 467f324 |
+| bench, mutants | every run passes; 85% of mutants | 16 of 16 bench items at the top, 15 of 15 at the bank; mutants pass, top 30 of 30 and 19 of 20 caught, bank 26 of 30 (survivors listed below) | `signoff run --only lock,design,bench,coverage,mutants,goals` at the top and the bank's whole run, commit 7b53e36 |
+| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +12.2 ps, hold +10.6 ps at sign-off (SIGNOFF PASS); +11.9 ps and +11.1 ps in the flow | bank's whole sign-off of run 20, commit 7b53e36 |
+| core clock, top | as above | setup +2.1 ps, hold +5.2 ps at sign-off's timing checks; flow +2.5 ps and +9.8 ps | `signoff run --only timing` on run 20 with the named resize, commit e1a48a6 (not a whole run) |
+| flat timing | closes across both levels | met in both modes at both corners (setup +1.2 ps, hold +4.6 ps) | `make flat-timing` on the run-20 sign-off outputs, commit e1a48a6 |
+| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 2,419 tracks (bank, after its ECO; 2,220 at global route) and 1,965 (top, at global route), listed | ECO and global route stages of run 20, commit e1a48a6 |
+| partition utilization | 63% within 4 points | 67.4% routed (3,571 um2 of cells and 6,031 um2 of macros), listed | own target check on run 20, commit 7b342e4 |
+| bank outline | at most 14,251 um2, fixed at RTL freeze | 143.424 x 99.36 um; synthesized cells and macros 62.83% of it | bank's whole sign-off and floorplan of run 20 |
+| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS) on run 20; top grid 11.7 mV and 12.2 mV on run 19, not measured on run 20 | bank's whole sign-off of run 20; top's whole sign-off of run 19, commit 34b1fd9 |
+| electrical, top | within Liberty limits | met (13 of 13 items) | `signoff run --only timing` on run 20, commit e1a48a6 |
+| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels, with their planted faults | own checks on the run-20 layouts: the bank's at commit 7b342e4, the top's again at e1a48a6 |
 
 ## Hand-off
 
@@ -98,3 +117,15 @@ measure (without `-k`, make stops at the first own check that fails, even on a l
 the routed layouts (`make check-targets-bank check-targets-top` and their
 planted faults), the scan shift, the reset runs and the equivalence checks.
 The thread count is 8 (`THREADS`); the layout's results depend on it.
+
+Trials that the flow did not take stay outside the build and CI, each for the commit
+that its record names: runs/trials/bank-band-m7.patch on the flow of release 1.0
+(commit 467f324, runs/top-closure.rst), runs/trials/bank-decoder-halves.patch with
+tools/trials/bank-decoder-halves-synth.patch on commit ee3423f (runs/bank-band.rst),
+runs/trials/clock-latency.patch, runs/trials/no-route-repair.patch and
+tools/trials/top_eco_trial.tcl on commit 649ae4a (runs/clock-latency-trial.rst), and
+runs/trials/top-return-mux-boxes.patch on commit e0a784a (runs/top-overflow.rst), and
+tools/trials/top-eco-all-gains.patch and tools/trials/top-eco-area-30.patch on commit
+7b342e4 (runs/top-closure.rst, Run 20). The
+top ECO's list of cells resized by name (flow/top/eco.tcl) holds for the layout of run 20
+(commit e1a48a6) and stops the stage on any other.
