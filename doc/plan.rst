@@ -815,7 +815,7 @@ reset. It has twelve runs:
 run          what it checks
 ============ =================================================================
 latency      a hit on each of the 64 SM-bank pairs, exactly 11 cycles
-workload     a fixed sequence of spans (``FIGURE lines_per_cycle``,
+workload     six texture walks (``FIGURE lines_per_cycle``,
              ``FIGURE max_hit_latency``), then random banks and 2D footprints
 formats      hand-worked blocks, edge endpoints, both palette orders, one
              index in five formats, blocks one tag bit apart
@@ -825,20 +825,19 @@ merge        eight SMs on one block, requests across a fill, hits on lines
              still draining
 invalidate   invalidate during fills, STATUS bit 0
 reset_core   core reset in traffic, eight resets in a burst of L2 returns,
-             APB answers during and after it
-reset_apb    APB reset in traffic and in an access
+             APB answers during and after it, register reads cut by it
+reset_apb    APB reset in traffic and in the access phase of ID and
+             core-register reads
 illegal      formats 0, 6 and 7, ERROR and ILLEGAL
 rules        L1s that present in closed slots, for other banks and late
 starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
-replacement  the pseudo-LRU rule and pinning by waiting fill returns
+replacement  the pseudo-LRU rule, pinning by waiting fill returns, and
+             freed ways taken by waiting misses in allocation order
 ============ =================================================================
 
 The throughput of 3.2 lines a cycle is judged on the texture walk of the
-throughput note (Workloads). The workload run's fixed sequence, in which
-each SM reads ten spans that other SMs fetched two or three steps earlier,
-is not that walk. It measured 3.542 lines a cycle in both whole sign-off
-runs of top run 19 (commit 34b1fd9). That figure is to be replaced by the
-workload run's figure on the texture walk.
+throughput note (Workloads), which the workload run drives for six seeds in
+turn and reports as their mean (3.310 lines a cycle at commit 7b53e36).
 
 The bank is tested where it stands, through the top. Sign-off runs the
 bench, its coverage (90% of lines and branches) and its mutants at both

@@ -179,5 +179,5 @@ Not checked
 
 * The gate-level runs were not run with the longer workload run, whose
   96,204 cycles are six times the old 15,001.
-* The README's row for the texture walk still gives 3.542 from the fixed
-  sequence.
+* The gate-level runs of the sign-off's bank run (commit 7b53e36) passed with
+  this workload run; the top's gate-level runs were not made.
