@@ -383,7 +383,7 @@ module texture_cache_tb;
     @(posedge apb_clk);
     #(apb_period_ns * 0.41);
     apb_rst_n = 1'b1;
-    // Core registers may answer pslverr for 64 clk and 3 apb_clk cycles after the core reset.
+    // Core registers answer pslverr until 52 clk and 3 apb_clk cycles after the core reset rises.
     repeat (64) @(posedge clk);
     repeat (3) @(posedge apb_clk);
   endtask
@@ -2767,7 +2767,7 @@ module texture_cache_tb;
         @(posedge clk);
       #(period_ns * 0.43);
       rst_n = 1'b1;
-      // core registers answer pslverr until 64 clk and 3 apb_clk cycles after the rise
+      // core registers answer pslverr until 52 clk and 3 apb_clk cycles after the rise
       repeat (66) @(posedge clk);
       repeat (4) @(posedge apb_clk);
     end
