@@ -735,6 +735,12 @@ resized, +2.5 ps and +9.8 ps in the flow), the same timing checks pass::
     PASS  parasitics   3 of 3 items passed, 2409 s
     PASS  corners      11 of 11 items passed, 2410 s
     PASS  slack        36 of 36 items passed, 2410 s
+    PASS  clocks       16 of 16 items passed, 3971 s
+    PASS  constrained  19 of 19 items passed, 3972 s
+    PASS  exceptions   3 of 3 items passed, 3972 s
+    PASS  sdc          23 of 23 items passed, 3974 s
+    figures: period_ns=0.69 setup_slack_ns=0.0021 hold_slack_ns=0.005203 timed_endpoints=64630
+    SIGNOFF PARTIAL texture_cache (not signed off): 8 passed
 
 Setup is +2.1 ps at the slow corner (g_bank[0].u_station.rsp_data_q[208] into
 u_hub.g_return_mux[0].return_data_q[208]) and hold +5.2 ps at the fast corner
