@@ -74,3 +74,11 @@ early runs and the assertions' reset wait.
   runs, with a load of up to 24 on 15 cores. The routed bank repeated its recorded run
   (+12.0 ps, +11.1 ps, 543 tracks) and the routed top repeated run 19 exactly (+13.3 ps,
   +10.2 ps, 80,612 cells); both ECO reports are equal line for line.
+
+* Commit 6eb55dc, run 20 (the RTL mends, the new bench steps and the texture walk, the bank
+  on its frozen outline and the top ECO's named resize): ``bash .ci/run`` in a fresh clone
+  with an empty HOME (``env -i``) ran from 16:38 to 17:00, about 22 minutes, beside the
+  top's timing checks and flat timing, and ended with no failed target (its exit status was
+  not captured; the log has no make error and every check's pass line). Both routed levels
+  repeated run 20 exactly: the ECO DEF files of the bank and the top are equal byte for
+  byte to those of the main build.

@@ -104,3 +104,4 @@ top-closure-20,texture_cache,7b342e4,eco,2.5,0.0,9.8,1965,0,12006.4,51.9,top-clo
 top-closure-20r,texture_cache,e1a48a6,eco,2.5,0.0,9.8,1965,0,12006.4,51.9,top-closure.rst,run 20 with four repeaters resized by name in the ECO; signoff --only timing: slack 36 of 36 (setup +2.1 ps / hold +5.2 ps); no whole run
 top-eco-all-gains,texture_cache,7b342e4,eco,1.1,0.0,9.7,,0,12018.4,,top-closure.rst,trial: run 20's ECO taking every gaining round; 77843 cells; not kept
 top-eco-area-30,texture_cache,7b342e4,eco,2.5,0.0,9.8,,0,12006.4,,top-closure.rst,trial: run 20's ECO with the area price at 30; same 77818 cells as run 20; not kept
+ci-trial-13,all,6eb55dc,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: no failed target in about 22 min (exit status not captured); both routed levels repeated run 20 byte for byte
