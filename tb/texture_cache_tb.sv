@@ -2410,13 +2410,24 @@ module texture_cache_tb;
   // The check uses only the order of acceptance at the SM ports and the L2 requests. The
   // mix of rounds is there for the pairs of entries that meet: the bank holds its
   // requests from the tenth entry in use on, so only a burst reaches entries 10 to 15.
-  // Even rounds burst 16 misses, 10 to 14 of them of S, for many waiting entries. Odd
-  // rounds burst 10, 5 or 6 of S, and follow every release with a new miss of S, so that
-  // entries are allocated out of the order of their indices. The tag of each L2 request
-  // names the entry, from which the step counts the pairs of entries compared.
+  // Rounds come in threes. The first bursts 16 misses, 10 to 14 of them of S, for many
+  // waiting entries. The second bursts 10, 5 or 6 of S, and follows every release with a
+  // new miss of S, so that entries are allocated out of the order of their indices.
+  // The third places its misses in chosen entries, for the pairs of entries in which the
+  // younger miss is the next to be served after the older. A burst reaches the bank in
+  // the order of the slot rotation (bank b meets SM b - s in slot s), so each miss is
+  // given to the SM whose slot brings it in at its planned place. Entries 0 to 3 pin the
+  // ways of S, up to four entries above them wait, and the others hold misses of other
+  // sets. Over the rounds the waiting entries take every pair of entries 4 to 15 as
+  // neighbours once, and are then drawn at random. The seven highest entries of other
+  // sets are released, which leaves nine entries in use, and a second burst of four
+  // misses takes the lowest free entries in its order of arrival. Its miss of S is placed
+  // below the last waiting entry, in a pair not yet met; its misses of other sets are not
+  // held. The tag of each L2 request names the entry, from which the step counts the
+  // pairs of entries compared and the placed misses that took their planned entry.
   localparam logic [33:0] SPREAD_BASE = 34'h0_E200_0000;
   localparam int SPREAD_SET_S = 45;
-  localparam int SPREAD_ROUNDS = 10;
+  localparam int SPREAD_ROUNDS = 18;
   localparam int SPREAD_IN_USE = 10;
 
   bit spread_on;
@@ -2451,6 +2462,24 @@ module texture_cache_tb;
                      spread_entry.exists(key) ? $sformatf("%0d", spread_entry[key]) : "not yet known");
   endfunction
 
+  // Offset of the rotation at the push, 0 for the hub as built (+spread_lead=N)
+  int spread_lead_offset = 0;
+
+  // A burst is pushed in the cycle after the announcements change, so that every SM
+  // takes its first miss of the burst in the same slot of the rotation.
+  task automatic spread_lead(output int lead);
+    logic [2:0] announced;
+    announced = sm_req_open[0][2:0];
+    while (sm_req_open[0][2:0] == announced)
+      @(posedge clk);
+    @(negedge clk);
+    lead = (spread_lead_offset + 8 - int'(sm_req_open[0][2:0])) % 8;
+  endtask
+
+  function automatic int spread_entry_of(block_key_t key);
+    return spread_entry.exists(key) ? spread_entry[key] : -1;
+  endfunction
+
   task automatic spread_miss(int sm, block_key_t key, ref block_key_t all_blocks [$]);
     l2_hold[key] = 1;
     push_key(sm, key);
@@ -2460,7 +2489,15 @@ module texture_cache_tb;
   task automatic waiting_order_spread();
     block_key_t older [BANKS][$];          // oldest waiting miss at each release
     block_key_t younger [BANKS][$];        // another miss waiting beside it
+    block_key_t next_older [BANKS][$];     // oldest waiting miss at each release
+    block_key_t next_younger [BANKS][$];   // the next one to be served
     bit compared [BANKS][16][16];          // [bank][older entry][younger entry]
+    bit adjacent [16][16];                 // [older entry][next entry], any bank
+    logic [15:0] chains [$];               // waiting entries of the placed bursts
+    bit planned_pair [16][16];             // [last waiting entry][entry of the second burst]
+    int planned [block_key_t];
+    int placed;
+    int placed_right;
     int serial;
     int releases;
     int in_order;
@@ -2471,6 +2508,21 @@ module texture_cache_tb;
 
     rounds = SPREAD_ROUNDS;
     void'($value$plusargs("spread_rounds=%d", rounds));
+    void'($value$plusargs("spread_lead=%d", spread_lead_offset));
+    placed = 0;
+    placed_right = 0;
+
+    // Runs of up to four entries in steps of d, so that every pair of entries 4 to 15
+    // is once an oldest waiting miss and the next.
+    for (int step = 1; step < 12; step++)
+      for (int first = 4; first < 4 + step; first++)
+        for (int entry = first; entry + step < 16; entry += 3 * step) begin
+          logic [15:0] run;
+          run = '0;
+          for (int k = 0; k < 4 && entry + k * step < 16; k++)
+            run[entry + k * step] = 1'b1;
+          chains.push_back(run);
+        end
     u_scoreboard.logging = 1;
     spread_accepted.delete();
     spread_entry.delete();
@@ -2489,13 +2541,77 @@ module texture_cache_tb;
       int most_fillers;
       bit pending;
       int waited;
+      int second_rank [BANKS];             // arrival of the second burst's miss of S, or -1
+      int second_entry [BANKS];            // and its planned entry
 
       // The logs are emptied in every round, because the waits below search them in every cycle.
       u_scoreboard.return_log.delete();
       u_scoreboard.fetch_log.delete();
 
       // burst of held misses
-      for (int bank = 0; bank < BANKS; bank++) begin
+      if (round % 3 == 2) begin
+        logic [15:0] waits [BANKS];
+        int lead;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int count;
+          waits[bank] = '0;
+          second_rank[bank] = -1;
+          if (round / 3 * BANKS + bank < chains.size()) begin
+            waits[bank] = chains[round / 3 * BANKS + bank];
+            count = 0;
+          end else begin
+            count = 1 + int'(test_draw(3));
+          end
+          while (count > 0) begin
+            int entry;
+            entry = 4 + int'(test_draw(12));
+            if (!waits[bank][entry]) begin
+              waits[bank][entry] = 1'b1;
+              count--;
+            end
+          end
+
+          // The seven highest entries of other sets are freed, and the second burst takes
+          // the lowest of them in its order of arrival. Its one miss of S arrives so that
+          // it lands in an entry below the last waiting one that has not yet followed it.
+          if (count == 0) begin
+            int last;
+            int freed [$];
+            for (int entry = 15; entry >= 4 && freed.size() < 7; entry--)
+              if (!waits[bank][entry])
+                freed.push_front(entry);
+            for (int entry = 4; entry < 16; entry++)
+              if (waits[bank][entry])
+                last = entry;
+            for (int rank = 0; rank < 4 && second_rank[bank] < 0; rank++)
+              if (freed[rank] < last && !planned_pair[last][freed[rank]]) begin
+                planned_pair[last][freed[rank]] = 1;
+                second_rank[bank] = rank;
+                second_entry[bank] = freed[rank];
+              end
+            if (second_rank[bank] < 0) begin
+              second_rank[bank] = int'(test_draw(4));
+              second_entry[bank] = freed[second_rank[bank]];
+            end
+          end
+        end
+        spread_lead(lead);
+        for (int i = 0; i < 16; i++)
+          for (int bank = 0; bank < BANKS; bank++) begin
+            block_key_t key;
+            int entry;
+            entry = (i < 8 ? 0 : 8) + (lead + 8 - i % 8) % 8;
+            if (entry < 4 || waits[bank][entry]) begin
+              key = spread_block(bank, SPREAD_SET_S, serial++);
+              misses[bank].push_back(key);
+            end else begin
+              key = spread_block(bank, (SPREAD_SET_S + 1 + fillers[bank].size()) % 64, serial++);
+              fillers[bank].push_back(key);
+            end
+            planned[key] = entry;
+            spread_miss((bank + i) % SMS, key, all_blocks);
+          end
+      end else for (int bank = 0; bank < BANKS; bank++) begin
         int size;
         bit is_s [$];
         int s_count;
@@ -2529,7 +2645,24 @@ module texture_cache_tb;
         waited++;
       end
 
-      // other sets released in random order
+      // other sets released in random order, or from the highest entry down
+      if (round % 3 == 2) begin
+        waited = 0;
+        pending = 1;
+        while (pending && waited < 600) begin
+          pending = 0;
+          for (int bank = 0; bank < BANKS; bank++)
+            foreach (fillers[bank][i])
+              if (!spread_fetched(fillers[bank][i]))
+                pending = 1;
+          if (pending) begin
+            @(posedge clk);
+            waited++;
+          end
+        end
+        if (pending)
+          report_error(cycle, $sformatf("waiting order across entries, round %0d: a miss of another set sent no L2 request within 600 cycles", round));
+      end
       most_fillers = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int i = fillers[bank].size() - 1; i > 0; i--) begin
@@ -2540,9 +2673,17 @@ module texture_cache_tb;
           fillers[bank][i] = fillers[bank][j];
           fillers[bank][j] = swap;
         end
+        if (round % 3 == 2)
+          for (int i = 1; i < fillers[bank].size(); i++)
+            for (int j = i; j > 0 && spread_entry_of(fillers[bank][j]) > spread_entry_of(fillers[bank][j - 1]); j--) begin
+              block_key_t swap;
+              swap = fillers[bank][j];
+              fillers[bank][j] = fillers[bank][j - 1];
+              fillers[bank][j - 1] = swap;
+            end
         if (fillers[bank].size() > most_fillers)
           most_fillers = fillers[bank].size();
-        refills[bank] = SPREAD_IN_USE - misses[bank].size();
+        refills[bank] = round % 3 == 2 ? 0 : SPREAD_IN_USE - misses[bank].size();
         if (refills[bank] > fillers[bank].size())
           refills[bank] = fillers[bank].size();
         if (refills[bank] < 0)
@@ -2571,6 +2712,46 @@ module texture_cache_tb;
             misses[bank].push_back(spread_block(bank, SPREAD_SET_S, serial++));
             spread_miss(int'(test_draw(SMS)), misses[bank][$], all_blocks);
           end
+
+        // second burst into the nine entries in use
+        if (round % 3 == 2 && n == 6) begin
+          bit is_s [BANKS][4];
+          int lead;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            int count;
+            count = 1 + int'(test_draw(3));
+            if (count > SPREAD_IN_USE - 1 - misses[bank].size())
+              count = SPREAD_IN_USE - 1 - misses[bank].size();
+            if (second_rank[bank] >= 0) begin
+              is_s[bank][second_rank[bank]] = 1;
+              count = 0;
+            end
+            while (count > 0) begin
+              int rank;
+              rank = int'(test_draw(4));
+              if (!is_s[bank][rank]) begin
+                is_s[bank][rank] = 1;
+                count--;
+              end
+            end
+          end
+          spread_lead(lead);
+          for (int rank = 0; rank < 4; rank++)
+            for (int bank = 0; bank < BANKS; bank++) begin
+              block_key_t key;
+              if (is_s[bank][rank]) begin
+                key = spread_block(bank, SPREAD_SET_S, serial++);
+                misses[bank].push_back(key);
+                if (rank == second_rank[bank])
+                  planned[key] = second_entry[bank];
+                spread_miss((bank + lead + 8 - rank) % SMS, key, all_blocks);
+              end else begin
+                key = spread_block(bank, (SPREAD_SET_S + 32 + rank) % 64, serial++);
+                spread_miss((bank + lead + 8 - rank) % SMS, key, all_blocks);
+                l2_hold.delete(key);
+              end
+            end
+        end
         repeat (24) @(posedge clk);
       end
       wait_accepted($sformatf("waiting order across entries, round %0d", round), 2000);
@@ -2615,6 +2796,10 @@ module texture_cache_tb;
             for (int i = 1; i < waiters[bank].size(); i++) begin
               older[bank].push_back(waiters[bank][0]);
               younger[bank].push_back(waiters[bank][i]);
+            end
+            if (waiters[bank].size() > 1) begin
+              next_older[bank].push_back(waiters[bank][0]);
+              next_younger[bank].push_back(waiters[bank][1]);
             end
           end
         end
@@ -2680,6 +2865,13 @@ module texture_cache_tb;
           report_error(cycle, $sformatf("waiting order across entries, round %0d: %s fetched %0d times and returned %0d times, expected once each",
                                         round, key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]),
                                         returns_of(all_blocks[i], 0)));
+
+      // placed misses in their planned entries
+      foreach (planned[key]) begin
+        placed++;
+        placed_right += spread_entry_of(key) == planned[key];
+      end
+      planned.delete();
     end
 
     // pairs of entries compared
@@ -2706,6 +2898,29 @@ module texture_cache_tb;
     end
     $display("waiting order across entries: %0d of %0d freed ways went to the oldest waiting miss; pairs of entries compared per bank %0d to %0d of 120, at least %0d of 240 counting which was older",
              in_order, releases, fewest_pairs, most_pairs, fewest_oriented);
+
+    // pairs of an oldest miss and the next one served
+    begin
+      int lower_older;
+      int higher_older;
+      lower_older = 0;
+      higher_older = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        foreach (next_older[bank][i])
+          if (spread_entry.exists(next_older[bank][i]) && spread_entry.exists(next_younger[bank][i]))
+            adjacent[spread_entry[next_older[bank][i]]][spread_entry[next_younger[bank][i]]] = 1;
+      for (int a = 0; a < 16; a++)
+        for (int b = a + 1; b < 16; b++) begin
+          lower_older += adjacent[a][b];
+          higher_older += adjacent[b][a];
+        end
+      $display("waiting order across entries: pairs of the oldest waiting entry and the next, over all banks: %0d of 120 with the lower entry older, %0d of 120 with the higher; %0d of %0d placed misses took their planned entry",
+               lower_older, higher_older, placed_right, placed);
+      // A miss out of place leaves its pairs unchecked, so it fails the step.
+      if (placed_right != placed)
+        report_error(cycle, $sformatf("waiting order across entries: %0d of %0d placed misses took another entry than planned",
+                                      placed - placed_right, placed));
+    end
     spread_on = 0;
   endtask
 
