@@ -212,5 +212,70 @@ above::
     note: survivor 14 (all): rtl/bank/miss_table.sv:167: u_miss.g_age_row[7].g_age_bit[13].later_q stuck at 1 in '~later_q', in the logic of u_miss.later
     note: survivor 21 (all): rtl/bank/miss_table.sv:179: u_miss.waiting[15] stuck at 0 in 'o != e && waiting[o] && later[e][o]', in the logic of u_miss.waits_behind
 
-Both need a waiting entry of 10 to 15 to be older than a lower one. They are listed
-here and have no test yet.
+Both were listed with no test at commit 7b53e36.
+
+Placed bursts for the age-matrix survivors
+------------------------------------------
+
+The netlist that the mutant check draws from names each survivor's site. Survivor 14
+forces ``later[13][7]`` to 0, so entry 13 no longer waits behind an older waiting entry
+7. Survivor 21 drops ``waiting[15]`` from the term of entry 11 only (the age bit of that
+term is ``g_age_row[11].g_age_bit[15]``), so entry 11 no longer waits behind an older
+waiting entry 15. Either one shows only when the older entry is the oldest waiting miss of
+the set and the younger one is the next, with no waiting entry between them in age. The
+weakness noted above, that entries 10 to 15 are never younger than a lower entry, was
+not the cause for survivor 14, whose older entry is the lower one. The bench's count of
+compared pairs counts a pair whenever both wait, which overstates what a mutant of this
+kind needs.
+
+``waiting_order_spread`` now places the misses of every third round (commit ca94e90). A
+burst reaches the bank in the order of the slot rotation, and each SM's first miss for a
+bank comes in its slot of the next rotation, so the step pushes the burst in the cycle
+after the announcements change and gives each miss to the SM that brings it in at its
+planned entry. The runs of waiting entries cover every pair of entries 4 to 15 once as an
+oldest waiting miss and the next in the order of their indices, in 41 bank rounds. The
+seven highest misses of other sets are released, which leaves nine entries in use, and a
+second burst of four misses takes the lowest free entries in its order of arrival. Its one
+miss of set 45 lands below the last waiting entry, in a pair not yet met. A miss that lands
+out of place fails the step; with the rotation's offset set wrong (``+spread_lead=3``),
+814 of 816 placed misses land elsewhere and the run ends with BENCH FAIL. A first version
+sorted the misses of other sets by entry before every one of them had sent its L2 request,
+so that the second burst landed one to three entries low; the step now waits for those
+requests first.
+
+Seed 1, ``replacement`` alone, built as the sign-off's bench build does:
+
+=================================== ===================================================
+bench                               replacement
+=================================== ===================================================
+commit 552a2d6, RTL                 BENCH PASS. Pairs of an oldest waiting entry and the
+                                    next were not counted
+commit ca94e90, RTL                 BENCH PASS, 33 us at 0.69 ns. 834 of 834 freed ways
+                                    to the oldest waiting miss; oldest and next, over all
+                                    banks: 93 of 120 pairs with the lower entry older, 73
+                                    of 120 with the higher; 816 of 816 placed misses in
+                                    their entries
+commit ca94e90, mutant 14           BENCH FAIL, round 8: bank 7 freed one way, and two
+(sign-off's mutated netlist,        waiting misses sent L2 requests, entry 7 and another
+``+signoff_mutant=14``)
+commit ca94e90, mutant 21           BENCH FAIL, round 11 (bank 6) and round 17 (bank 0):
+                                    two waiting misses took one freed way, the oldest of
+                                    them in entry 15
+=================================== ===================================================
+
+With the bench of commit 552a2d6, the same mutated netlist passes ``replacement`` for
+both mutants. The sign-off's own check with the new bench (``signoff run
+signoff/texture_bank.toml --only lock,design,bench,coverage,mutants``) catches 28 of 30
+mutants at the bank, against 26, and 30 of 30 and 19 of 20 at the top, as before. The
+survivors left are 7 (a clock gate's test enable at 1) and 24 (the miss table's L2
+request register loading while its output waits), both outside the age matrix, and 112
+at the top. The bench's twelve runs and coverage pass at both levels.
+
+Unchecked and weak, for the placed rounds:
+
+* Pairs whose older entry is 0 to 3 are not placed, because those entries pin the ways.
+* Of the pairs with the higher entry older, 73 of 120 meet as an oldest waiting miss and
+  the next at seed 1. Pairs among entries 10 to 15 with the higher one older cannot be
+  made this way, since a miss enters those entries only in a burst, in order.
+* The placement rests on the hub's rotation as built. A change of the rotation fails the
+  step rather than leaving pairs unchecked.

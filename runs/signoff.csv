@@ -16,21 +16,21 @@ texture_bank,setup_slack_ns,0.012219
 texture_bank,synth_cells,21054
 texture_bank,timed_endpoints,17646
 texture_bank,wire_length_um,236938
-texture_cache,bench_cycles,15001
-texture_cache,bench_lines_per_cycle,3.542
-texture_cache,bench_lines_per_cycle_footprint,2.324
-texture_cache,bench_lines_per_cycle_random,2.776
+texture_cache,bench_cycles,96204
+texture_cache,bench_lines_per_cycle,3.31
+texture_cache,bench_lines_per_cycle_footprint,2.29
+texture_cache,bench_lines_per_cycle_random,2.767
 texture_cache,bench_max_hit_latency,11
-texture_cache,cell_area_um2,12038.8
+texture_cache,cell_area_um2,11530.7
 texture_cache,core_area_um2,242802
 texture_cache,die_area_um2,244135
 texture_cache,excepted_endpoints,360
 texture_cache,exceptions,16
-texture_cache,hold_slack_ns,0.000986
+texture_cache,hold_slack_ns,0.005203
 texture_cache,max_delays_ns,0.69
 texture_cache,period_ns,0.69
-texture_cache,power_mw,505.804
-texture_cache,setup_slack_ns,0.001886
-texture_cache,synth_cells,37804
+texture_cache,power_mw,540.723
+texture_cache,setup_slack_ns,0.0021
+texture_cache,synth_cells,37777
 texture_cache,timed_endpoints,64630
-texture_cache,wire_length_um,2.72789e+06
+texture_cache,wire_length_um,2.70466e+06
