@@ -82,3 +82,10 @@ early runs and the assertions' reset wait.
   not captured; the log has no make error and every check's pass line). Both routed levels
   repeated run 20 exactly: the ECO DEF files of the bank and the top are equal byte for
   byte to those of the main build.
+
+* Commit cb64fc3 (the testbench's placed waiting-order rounds of ca94e90, and the records
+  of the top's whole run on run 20): ``bash .ci/run`` in a fresh clone with an empty HOME
+  (``env -i``) exited 0 in 1,486 s (about 25 minutes), beside the sign-off's function checks
+  of both levels. The bank's mutants were 28 of 30 there too. Both routed levels repeated
+  run 20 exactly: the ECO DEF files of the bank and the top are equal byte for byte to
+  those of the main build.

@@ -116,7 +116,7 @@ signoff/pending, the floorplan and scan check with its planted faults, the
 equivalence of each level's last netlist, the scan shift through every
 chain, the four-state reset runs, and the proofs that the bank's fill
 registers hold through both line writes in the cache (tests/fill_gate), each
-with its planted fault. It took 23 minutes on 15 cores alone in a clean clone of commit a6abf35 (runs.csv, ci-trial-11), 59 minutes beside a whole sign-off run and three layout trials for commit 34b1fd9 (ci-trial-12), and about 22 minutes beside the top's timing checks for commit 6eb55dc (ci-trial-13).
+with its planted fault. It took 23 minutes on 15 cores alone in a clean clone of commit a6abf35 (runs.csv, ci-trial-11), 59 minutes beside a whole sign-off run and three layout trials for commit 34b1fd9 (ci-trial-12), about 22 minutes beside the top's timing checks for commit 6eb55dc (ci-trial-13), and 25 minutes beside the function checks of both levels for commit cb64fc3 (ci-trial-14).
 
 `make` alone rebuilds every layout result and picture from the committed
 files into build/. `make -k signoff` rebuilds both levels and runs the
