@@ -341,8 +341,9 @@ its setup phase. From 4 ``apb_clk`` cycles after ``rst_n`` falls until 51
 clk cycles and one ``apb_clk`` cycle after it rises, it answers with
 ``pslverr`` at once. From 52 clk cycles and 3 ``apb_clk`` cycles after the
 rise it is served normally. An access in progress when ``rst_n`` falls, or
-judged between these times, is served with the register's value or answers
-with ``pslverr``.
+judged in the first 4 ``apb_clk`` cycles after the fall or between the two
+times after the rise, is served with the register's value or answers with
+``pslverr``.
 
 *APB reset alone* (``apb_rst_n`` low) clears the APB domain's registers and
 does not disturb traffic or the core registers. From 4 ``apb_clk`` cycles
@@ -351,7 +352,8 @@ and ``apb_pslverr`` are low. An access in progress before then may still
 complete, and ``apb_pready`` can then rise after ``apb_psel`` has fallen.
 An access started in the first ``apb_clk`` cycle after the rise completes
 normally. It waits until the APB side has left reset, 3 ``apb_clk`` cycles
-after the rise.
+after the rise, and is judged, also for the core registers, by the first
+``apb_clk`` edge after that.
 
 Replacement
 -----------
