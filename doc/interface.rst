@@ -219,9 +219,10 @@ at its entry. While it has room, the next request to enter comes from the
 first bank after the bank of the previous entry, counting upwards and
 wrapping from 7 to 0, that has a request waiting. A request that waits
 therefore leaves after at most the four requests already held and seven
-more of other banks. The bank of the first request after a reset, the
-order of one bank's own requests, and the cycle in which a miss reaches
-``l2_req_valid`` are free.
+more of other banks. Of a bank's misses that are ready to send their L2
+request, the one allocated first sends first. The bank of the first request
+after a reset and the cycle in which a miss reaches ``l2_req_valid`` are
+free.
 
 The agreed L2 figures are a round trip of 150 cycles from ``l2_req_valid``
 and ``l2_req_ready`` to ``l2_rsp_valid``, and a flight of at most 16 cycles

@@ -149,10 +149,13 @@ valid bit is cleared at once. When all four ways are pinned the entry waits
 with no victim. Because a way is freed only when the last fill return of
 its line has read it, the entries waiting for that set are retried in the
 next phase B cycle. They are served in the order of their allocation, and
-the one that gets the way sends its L2 request. Allocation takes the lowest
-free entry, so an index says nothing of age. The age is kept in one bit for
-each pair of entries (120 in all), set on an entry's allocation and cleared
-on a later one's.
+the one that gets the way sends its L2 request. Of the entries ready to
+send their L2 request, the one allocated first sends first. Allocation
+takes the lowest free entry, so an index says nothing of age. The age is
+kept in one bit for each pair of entries (120 in all), set on an entry's
+allocation and cleared on a later one's. One comparison of these bits
+serves both choices; in a cycle in which a freed way has waiting entries
+it orders them, and the L2 request waits a cycle.
 
 *Fill.* The raw block is decoded in two halves, one in each pin channel
 between facing data macros, each computing its palette itself. The half in

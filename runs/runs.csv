@@ -108,3 +108,4 @@ ci-trial-13,all,6eb55dc,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone wit
 top-signoff-20,texture_cache,552a2d6,signoff,2.1,0.0,5.2,1965,0,,,top-closure.rst,the top's whole sign-off on run 20 (layout of e1a48a6): SIGNOFF FAIL on ir alone (17.2 / 14.6 mV; 2.46% / 2.09% against 2%); 540.72 mW; DRC and LVS and routing and gate-level runs and slack pass; top target check fails ir_drop_top and the sum; IR split fails
 bench-5,texture_cache,ca94e90,bench,,,,,,,,bench-reset-order.rst,placed bursts in the waiting-order step: every pair of entries 4 to 15 meets as oldest waiting and next; bank mutants 28 of 30 (age-matrix survivors 14 and 21 caught); top 30 of 30 and 19 of 20
 ci-trial-14,all,cb64fc3,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1486 s; both routed levels repeated run 20 byte for byte; bank mutants 28 of 30
+bench-6,texture_cache,HEAD,bench,,,,,,,,l2-request-order.rst,request_order step in starve: pre-mend RTL BENCH FAIL (a miss sent 5989 cycles after acceptance and 1 sent after a newer miss); with the mend longest 1571 cycles and 0 passed; 16 of 16 bench items; workload 3.315 lines per cycle

@@ -65,6 +65,7 @@ package bench_pkg;
   int l2_flight = 16;
   int l2_credit_delay = 0;                 // beyond the flight, for a slow credit loop
   int l2_ready_percent = 100;
+  int l2_ready_period = 0;                 // when set, l2_req_ready is high one cycle in this many
   int l2_version = 0;
   logic [127:0] special_block [block_key_t];
   // The L2 answers in any order: a request for a block named here is kept in the L2, and

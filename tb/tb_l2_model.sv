@@ -72,6 +72,7 @@ module tb_l2_model
       fetch_t fetch;
       longint now;
       int pick;
+      bit ready_draw;
 
       if (!seeded) begin
         random_state = mix64(64'(bench_seed) * 64'd613 + 64'd99);
@@ -141,7 +142,8 @@ module tb_l2_model
         l2_rsp_valid <= 1'b0;
       end
 
-      l2_req_ready <= draw(100) < l2_ready_percent;
+      ready_draw = draw(100) < l2_ready_percent;
+      l2_req_ready <= l2_ready_period > 0 ? now % longint'(l2_ready_period) == 0 : ready_draw;
       idle <= held.size() == 0 && waiting.size() == 0 && flying.size() == 0;
     end
   end

@@ -262,6 +262,7 @@ module texture_cache_tb;
   localparam logic [33:0] STARVE_BASE = 34'h0_C000_0000;
   localparam logic [33:0] GRANT_BASE = 34'h0_D000_0000;
   localparam logic [33:0] WAITING_BASE = 34'h0_E000_0000;
+  localparam logic [33:0] REQUEST_BASE = 34'h0_F000_0000;
 
   localparam logic [31:0] ERROR_FIELDS = 32'h87E0_07FF;
 
@@ -300,6 +301,7 @@ module texture_cache_tb;
     l2_flight = 16;
     l2_credit_delay = 0;
     l2_ready_percent = 100;
+    l2_ready_period = 0;
     l2_version = 0;
   endfunction
 
@@ -1514,7 +1516,100 @@ module texture_cache_tb;
     if (u_l2.ready_low_cycles < 200)
       report_error(cycle, "starve: too little L2 back-pressure to judge");
     grant_order();
+    request_order();
     check_counters();
+  endtask
+
+  // L2 REQUEST ORDER
+  // Every SM sends misses of new blocks to one bank, in consecutive sets so that no miss
+  // waits for a way, while the L2 takes one request in every 100 cycles. Of a bank's misses
+  // that are ready to send, the one allocated first sends first, so a miss has at most the
+  // 15 misses already in its bank's table before it, and its request leaves by the 16th
+  // cycle of l2_req_ready after its acceptance. The misses are accepted in the order in
+  // which they reach the bank, and their requests must leave in that order.
+  localparam int REQUEST_PERIOD = 100;
+  localparam int REQUEST_TRAFFIC = 6000;
+  localparam int REQUEST_PIPELINE = 40;      // acceptance to the miss table and the port
+
+  task automatic request_order();
+    int bank;
+    int per_sm;
+    longint accept_of [block_key_t];
+    longint longest;
+    block_key_t longest_key;
+    int sent;
+    int late;
+    int passed;
+    longint last_accept;
+
+    bank = int'(seed % BANKS);
+    per_sm = 40;
+    l2_ready_period = REQUEST_PERIOD;
+    l2_jitter = 0;
+    l2_credit_delay = 0;
+    repeat (4) @(posedge clk);
+    u_scoreboard.logging = 1;
+    u_scoreboard.fetch_log.delete();
+    u_scoreboard.return_log.delete();
+
+    for (int n = 0; n < per_sm * SMS; n++) begin
+      logic [33:0] addr;
+      addr = REQUEST_BASE + 34'(n * BANKS + bank);
+      push(n % SMS, format_of(addr), addr);
+    end
+    repeat (REQUEST_TRAFFIC) @(posedge clk);
+    if (stream_total() == 0)
+      report_error(cycle, "request order: the SMs ran out of misses before the traffic ended");
+    for (int k = 0; k < SMS; k++)
+      l1_stream[k].delete();
+    l2_ready_period = 0;
+    l2_ready_percent = 100;
+    wait_drained("request order", 20000);
+
+    foreach (u_scoreboard.return_log[i])
+      if (!accept_of.exists(u_scoreboard.return_log[i].key))
+        accept_of[u_scoreboard.return_log[i].key] = u_scoreboard.return_log[i].accept;
+    longest = -1;
+    sent = 0;
+    late = 0;
+    passed = 0;
+    last_accept = -1;
+    foreach (u_scoreboard.fetch_log[i]) begin
+      block_key_t key;
+      longint wait_cycles;
+      key = u_scoreboard.fetch_log[i].key;
+      if (!accept_of.exists(key)) begin
+        report_error(u_scoreboard.fetch_log[i].issue, $sformatf("request order: L2 request for %s, which no return answered", key_text(key)));
+        continue;
+      end
+      sent++;
+      wait_cycles = u_scoreboard.fetch_log[i].issue - accept_of[key];
+      if (wait_cycles > longest) begin
+        longest = wait_cycles;
+        longest_key = key;
+      end
+      if (accept_of[key] < last_accept)
+        passed++;
+      if (accept_of[key] > last_accept)
+        last_accept = accept_of[key];
+      if (wait_cycles > 16 * REQUEST_PERIOD + REQUEST_PIPELINE) begin
+        if (late < 4)
+          report_error(u_scoreboard.fetch_log[i].issue,
+                       $sformatf("l2_req_data: %s sent %0d cycles after its acceptance, beyond 16 cycles of l2_req_ready",
+                                 key_text(key), wait_cycles));
+        late++;
+      end
+    end
+    $display("request order: bank %0d, %0d misses sent, the longest from acceptance to its L2 request %0d cycles (%s), %0d later than %0d cycles, %0d sent after a newer miss",
+             bank, sent, longest, key_text(longest_key), late, 16 * REQUEST_PERIOD + REQUEST_PIPELINE, passed);
+    if (sent < 40)
+      report_error(cycle, $sformatf("request order: %0d misses, too few to judge", sent));
+    if (passed != 0)
+      report_error(cycle, $sformatf("request order: %0d misses sent after a newer miss of the same bank", passed));
+
+    l2_ready_percent = 100;
+    l2_credit_delay = 0;
+    l2_jitter = 0;
   endtask
 
   // L2 GRANT ORDER

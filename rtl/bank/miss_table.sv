@@ -143,15 +143,21 @@ module miss_table (
   // An entry marked in this cycle is no longer matchable, so no waiter joins it late.
   assign matchable = active & ~draining & ~marked & ~{16{cfg_invalidate}};
 
-  // WAY RETRY
+  // WAY RETRY AND L2 REQUEST ORDER
   // The entries that wait for a way of the freed set take it in the order in which they
-  // were allocated. later[a][b] (a < b) is set when entry a was allocated after entry b:
+  // were allocated, and of the entries ready to send their L2 request the one allocated
+  // first sends first. later[a][b] (a < b) is set when entry a was allocated after entry b:
   // an allocation sets its own row and clears its own column, and nothing else writes
-  // them. Only entries that are both waiting are compared, and both were allocated since
-  // the reset, so the bits need no reset.
+  // them. Only entries that contend together are compared, and all were allocated since
+  // the reset, so the bits need no reset. One comparison serves both choices: in a cycle
+  // in which a freed way has waiting entries it orders them, and the L2 request waits for
+  // the next cycle.
   logic [15:0] waiting;
-  logic [15:0] waits_behind;
+  logic [15:0] need;
+  logic [15:0] contend;
+  logic [15:0] behind;
   logic [15:0] retry_pick;
+  logic        retry_turn;
   logic        later [16][16];
 
   for (genvar a = 0; a < 16; a++) begin : g_age_row
@@ -172,16 +178,22 @@ module miss_table (
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       waiting[e] = (state[e] == WAIT_WAY) && (entry_set[e] == unpin_set);
-    end
-    for (int e = 0; e < 16; e++) begin
-      waits_behind[e] = 1'b0;
-      for (int o = 0; o < 16; o++) begin
-        if (o != e && waiting[o] && later[e][o]) waits_behind[e] = 1'b1;
-      end
+      need[e] = state[e] == NEED_L2;
     end
   end
 
-  assign retry_pick = waiting & ~waits_behind & {16{unpin_valid}};
+  assign retry_turn = unpin_valid & (|waiting);
+  assign contend = retry_turn ? waiting : need;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      logic [15:0] row;
+      for (int o = 0; o < 16; o++) row[o] = later[e][o];
+      behind[e] = |(contend & row);
+    end
+  end
+
+  assign retry_pick = waiting & ~behind & {16{retry_turn}};
   assign retry_take = |retry_pick;
   assign retry_set = unpin_set;
   assign retry_way = unpin_way;
@@ -211,20 +223,13 @@ module miss_table (
   end
 
   // L2 REQUEST
-  logic [15:0] need;
   logic [15:0] issue_pick;
   logic        l2req_load;
   logic [3:0]  issue_entry;
   logic        l2req_gated_clk;
 
-  always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      need[e] = state[e] == NEED_L2;
-    end
-  end
-
   assign l2req_load = ~l2req_valid | l2req_ready;
-  assign issue_pick = need & ~(need - 16'd1) & {16{l2req_load}};
+  assign issue_pick = need & ~behind & {16{l2req_load & ~retry_turn}};
 
   always_comb begin
     issue_entry = 4'd0;
@@ -238,7 +243,7 @@ module miss_table (
       l2req_valid <= 1'b0;
       stat_l2req <= 1'b0;
     end else begin
-      if (l2req_load) l2req_valid <= |need;
+      if (l2req_load) l2req_valid <= (|need) & ~retry_turn;
       stat_l2req <= l2req_valid & l2req_ready;
     end
   end
@@ -462,6 +467,10 @@ module miss_table (
   a_retry_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(retry_pick) && (unpin_valid && waiting != 16'b0 -> retry_pick != 16'b0))
     else $error("way retry picks no entry or more than one among the waiting entries");
+
+  a_issue_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $onehot0(issue_pick) && (l2req_load && !retry_turn && need != 16'b0 -> issue_pick != 16'b0))
+    else $error("L2 request picks no entry or more than one among the entries ready to send");
 
   a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_count == 5'($countones(~active)))
