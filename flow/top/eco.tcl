@@ -40,16 +40,5 @@ set end_hold_margin 12
 set free_ports {scan_en}
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
-# Sign-off read the request path from the hub's input 0 to bank 0's station 3.8 ps short on
-# top run 20 (u_hub.g_request_input[0].data_q[3] to g_bank[0].u_station.req_addr_q[0]), 6 ps
-# worse than the flow: four BUFx2 repeaters there drive 11 to 28 fF of long wire at up to
-# 165 ps of slew. They take BUFx4f.
-set resize_cells {
-    load_slew20508 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    load_slew20509 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    load_slew20510 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    load_slew20511 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-}
-
 source flow/eco.tcl
 report_bank_balance eco

@@ -36,7 +36,10 @@ proc top_power_grid {complete} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
     add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+    # M5 stands every 5.4 um for each net. At 10.8 um the hub's dense cells reached their
+    # straps along up to 5.4 um of M1 and M2 rail and dropped 17.2 mV on VDD in the whole
+    # sign-off of run 20 (at a clock leaf buffer in the hub's north part).
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
     add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 1.35
     if {$complete} {
         # M7 is drawn every 3.6 um for each net here, and all but every third strap of a
@@ -54,35 +57,46 @@ proc top_power_grid {complete} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch \
         -offset [expr {$bump_offset - 4.8}]
 
-    # SPINE'S SOUTH EDGE
-    # The M6 straps repeat every 10.8 um for each net, and at the spine's south edge the VSS
-    # strap (104.49 um) falls into the south bank row's halo and is cut there. The cells
-    # along that edge then reached VSS on M6 only 7 to 11 um away, along the 0.12 um M5
-    # straps (5.15 ohm/um), and on the release grid they were the top's worst (16.4 mV at
-    # the south edge beside bank 7, top_ir6c; 14.6 mV beside bank 4 on trial C). That strap
-    # is drawn again two rows further north, clear of the halo. At the north edge the VDD
-    # strap (142.29 um) stays clear of the halo (142.56 um).
+    # SPINE'S EDGES
+    # The M6 straps repeat every 10.8 um for each net, and at each edge of the spine one
+    # net's strap falls into a bank row's halo and is cut there. The cells along that edge
+    # then reach that net on M6 5 to 11 um away, along the 0.12 um M5 straps (5.15 ohm/um).
+    # At the south edge that was VSS (16.4 mV beside bank 7 on the release grid, top_ir6c);
+    # at the north edge it was VSS too (14.6 mV 2.7 um below bank 0 in the whole sign-off of
+    # run 20), and VDD reached the south edge's cells from 109.89 um only. Each edge
+    # therefore gets a strap of each net clear of the halo: at the south edge VSS two rows
+    # north of the halo with VDD 0.54 um above it, at the north edge VSS 0.54 um below the
+    # VDD strap that runs along the halo (142.29 um).
     if {$complete} {
         set south_edge 0
+        set north_edge 1e9
         foreach inst $banks {
+            set box [$inst getBBox]
             if {[$inst getOrient] eq "MX"} {
-                set south_edge [expr {max($south_edge, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+                set south_edge [expr {max($south_edge, [ord::dbu_to_microns [$box yMax]])}]
+            } else {
+                set north_edge [expr {min($north_edge, [ord::dbu_to_microns [$box yMin]])}]
             }
         }
         set halo 1.08
-        set vss_first [expr {1.35 + 5.4}]
+        set vdd_first 1.35
+        set vss_first [expr {$vdd_first + 5.4}]
         set cut [expr {$vss_first + 10.8 * floor(($south_edge + $halo - $core_y - $vss_first + 0.144) / 10.8)}]
-        add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 \
-            -offset [expr {$cut + 0.54}] -nets VSS
-        puts [format "pdn: VSS strap at the spine's south edge, %.3f um" [expr {$core_y + $cut + 0.54}]]
+        set north_vdd [expr {$vdd_first + 10.8 * floor(($north_edge - $halo - $core_y - $vdd_first - 0.144) / 10.8)}]
+        set edge_straps [list VSS [expr {$cut + 0.54}] VDD [expr {$cut + 1.08}] VSS [expr {$north_vdd - 0.54}]]
+        foreach {net offset} $edge_straps {
+            add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 \
+                -offset $offset -nets $net
+            puts [format "pdn: %s strap at the spine's edge, %.3f um" $net [expr {$core_y + $offset}]]
+        }
     }
 
     # EAST EDGE
-    # The M5 straps repeat every 10.8 um for each net from the core's west edge, so the last
-    # VSS strap ends 7.0 um short of the east edge (980.64 um) while VDD has one at 986.04 um.
-    # The L2 port's cells along that edge then reached VSS over their rails, and on run 13
-    # a clock buffer there was the top's worst (12.7 mV on VSS). A VSS strap is added there,
-    # half a row height inside the core's edge.
+    # The M5 straps repeat from the core's west edge, so the last VSS strap ends short of the
+    # east edge (983.34 um) while VDD has one at 986.04 um. The L2 port's cells along that
+    # edge reach VSS over their rails, and on run 13 (VSS every 10.8 um, the last at 980.64
+    # um) a clock buffer there was the top's worst (12.7 mV on VSS). A VSS strap is added
+    # there, half a row height inside the core's edge.
     if {$complete} {
         set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
         add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -number_of_straps 1 \
