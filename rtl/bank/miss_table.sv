@@ -183,7 +183,7 @@ module miss_table (
   end
 
   assign retry_turn = unpin_valid & (|waiting);
-  assign contend = retry_turn ? waiting : need;
+  assign contend = (waiting & {16{retry_turn}}) | (need & {16{~retry_turn}});
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
