@@ -40,5 +40,15 @@ set end_hold_margin 12
 set free_ports {scan_en}
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
+# Sign-off read the path from bank 4's station to the hub's L2 request buffer 0.017 ps short
+# on top run 21 (g_bank[4].u_station.l2req_out_payload_q[36] to
+# u_hub.g_l2req_buffer[4].g_place[1].payload_q[36]), and its twin into g_place[0] 2.4 ps
+# over: two BUFx2 repeaters among the six on that wire drive 13 and 16 fF at 57 and 73 ps
+# of slew. They take BUFx4f.
+set resize_cells {
+    load_slew1905 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    load_slew1908 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+}
+
 source flow/eco.tcl
 report_bank_balance eco
