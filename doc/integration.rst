@@ -152,26 +152,27 @@ east edge and reaches only the APB registers in the east region. The two
 clocks are asynchronous.
 
 The insertion delay of ``clk`` below comes from the hand-off views of top
-run 11 (``texture_cache_{corner}.latency``), timed with extracted wires and
-no driver on the pin. The banks' registers are reached through their clk
-pins and the bank's own port-register latency at the same corner
-(``texture_bank_{corner}.latency``, 176.7, 120.4 and 139.5 ps).
+run 21 (``texture_cache_{corner}.latency``, ``make handoff`` on commit
+9dffd2d), timed with extracted wires and no driver on the pin. The banks'
+registers are reached through their clk pins and the bank's own
+port-register latency at the same corner (``texture_bank_{corner}.latency``,
+201.7, 137.3 and 159.0 ps).
 
 ======== ===================== ============== ====================
 corner   top registers (ps)    banks' clk     banks' registers
          mean, min to max      pins (ps)      (ps)
 ======== ===================== ============== ====================
-slow     445.9, 433.8 to 458.9 295.9          472.6
-fast     315.9, 306.1 to 329.6 213.8          334.2
-typical  359.8, 349.7 to 373.5 242.1          381.6
+slow     458.2, 442.1 to 482.5 249.6          451.3
+fast     326.3, 309.7 to 348.5 184.4          321.7
+typical  370.8, 354.6 to 393.9 206.7          365.7
 ======== ===================== ============== ====================
 
 The means are taken over the top's 14,192 ``clk`` registers and the eight
 banks' clk pins. The Liberty view of each corner gives the delay against the
 clock's input slew. With the block constraints' BUFx4 driver on ``clk``, the
-ECO stage of the same layout reports 465.1 ps (slow) and 324.0 ps (fast) at
-the top's registers and 315.0 ps and 221.8 ps at the banks' clk pins. The
-figures hold for run 11 only and must be taken again from any later layout.
+ECO stage of the same layout reports 476.1 ps (slow) and 334.1 ps (fast) at
+the top's registers. The figures hold for run 21 only and must be taken
+again from any later layout.
 
 The clock crossings use two schemes. Control bits (the APB request, the
 core's acknowledge and busy status) pass through two-flop synchronizers.

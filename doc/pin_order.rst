@@ -26,11 +26,11 @@ sm  edge  span_from span_to pins first_um last_um layers    pitch_um closest_um 
 sm0 north 1.000     246.050 324  42.540   204.048 M5 and M7 0.500    0.060      0.128
 sm1 north 303.832   493.100 324  322.764  473.616 M5 and M7 0.467    0.052      0.128
 sm2 north 495.100   662.552 324  511.884  645.264 M5 and M7 0.413    0.052      0.128
-sm3 north 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.052      0.128
+sm3 north 742.150   987.200 324  783.804  946.064 M5 and M7 0.502    0.052      0.128
 sm4 south 1.000     246.050 324  42.540   204.048 M5 and M7 0.500    0.060      0.128
 sm5 south 303.832   493.100 324  322.764  473.616 M5 and M7 0.467    0.052      0.128
 sm6 south 495.100   662.552 324  511.884  645.264 M5 and M7 0.413    0.052      0.128
-sm7 south 742.150   987.200 324  783.708  946.064 M5 and M7 0.503    0.052      0.128
+sm7 south 742.150   987.200 324  783.804  946.064 M5 and M7 0.502    0.052      0.128
 === ===== ========= ======= ==== ======== ======= ========= ======== ========== ================
 
 SM0, north edge
@@ -47,7 +47,7 @@ first pins                count layers x_from x_to
 7     sm0_req_data[0:47]  48    M5/M7  45.564 69.072
 55    sm0_rsp_credit      1     M5     69.564 69.564
 56    sm0_rsp_valid       1     M7     70.032 70.032
-57    sm0_rsp_beat        1     M5     70.572 70.572
+57    sm0_rsp_beat        1     M5     71.004 71.004
 58    sm0_rsp_id[0:10]    11    M5/M7  71.248 76.624
 69    sm0_rsp_data[0:255] 256   M5/M7  76.716 204.048
 ===== =================== ===== ====== ====== =======
@@ -85,7 +85,7 @@ first pins                count layers x_from  x_to
 656   sm2_req_data[0:47]  48    M5/M7  514.332 533.776
 704   sm2_rsp_credit      1     M5     534.156 534.156
 705   sm2_rsp_valid       1     M7     534.608 534.608
-706   sm2_rsp_beat        1     M5     535.020 535.020
+706   sm2_rsp_beat        1     M5     535.404 535.404
 707   sm2_rsp_id[0:10]    11    M5/M7  535.632 539.536
 718   sm2_rsp_data[0:255] 256   M5/M7  539.964 645.264
 ===== =================== ===== ====== ======= =======
@@ -93,12 +93,12 @@ first pins                count layers x_from  x_to
 SM3, north edge
 ~~~~~~~~~~~~~~~
 
-324 pins from x = 783.708 to 946.064 um, within the span from 742.150 to 987.200 um.
+324 pins from x = 783.804 to 946.064 um, within the span from 742.150 to 987.200 um.
 
 ===== =================== ===== ====== ======= =======
 first pins                count layers x_from  x_to
 ===== =================== ===== ====== ======= =======
-974   sm3_req_open[0:3]   4     M5/M7  783.708 785.232
+974   sm3_req_open[0:3]   4     M5/M7  783.804 785.232
 978   sm3_req_valid       1     M5     785.676 785.676
 979   sm3_req_ready       1     M7     786.192 786.192
 980   sm3_req_data[0:47]  48    M5/M7  786.684 811.024
@@ -123,7 +123,7 @@ first pins                count layers x_from x_to
 7     sm4_req_data[0:47]  48    M5/M7  45.564 69.072
 55    sm4_rsp_credit      1     M5     69.564 69.564
 56    sm4_rsp_valid       1     M7     70.032 70.032
-57    sm4_rsp_beat        1     M5     70.572 70.572
+57    sm4_rsp_beat        1     M5     71.004 71.004
 58    sm4_rsp_id[0:10]    11    M5/M7  71.248 76.624
 69    sm4_rsp_data[0:255] 256   M5/M7  76.716 204.048
 ===== =================== ===== ====== ====== =======
@@ -161,7 +161,7 @@ first pins                count layers x_from  x_to
 655   sm6_req_data[0:47]  48    M5/M7  514.332 533.776
 703   sm6_rsp_credit      1     M5     534.156 534.156
 704   sm6_rsp_valid       1     M7     534.608 534.608
-705   sm6_rsp_beat        1     M5     535.020 535.020
+705   sm6_rsp_beat        1     M5     535.404 535.404
 706   sm6_rsp_id[0:10]    11    M5/M7  535.632 539.536
 717   sm6_rsp_data[0:255] 256   M5/M7  539.964 645.264
 ===== =================== ===== ====== ======= =======
@@ -169,12 +169,12 @@ first pins                count layers x_from  x_to
 SM7, south edge
 ~~~~~~~~~~~~~~~
 
-324 pins from x = 783.708 to 946.064 um, within the span from 742.150 to 987.200 um.
+324 pins from x = 783.804 to 946.064 um, within the span from 742.150 to 987.200 um.
 
 ===== =================== ===== ====== ======= =======
 first pins                count layers x_from  x_to
 ===== =================== ===== ====== ======= =======
-973   sm7_req_open[0:3]   4     M5/M7  783.708 785.232
+973   sm7_req_open[0:3]   4     M5/M7  783.804 785.232
 977   sm7_req_valid       1     M5     785.676 785.676
 978   sm7_req_ready       1     M7     786.192 786.192
 979   sm7_req_data[0:47]  48    M5/M7  786.684 811.024
@@ -244,9 +244,9 @@ tree. The timing view of each corner gives the delay against the clock's input s
 ======= =========== ========== ========== ============ =================
 corner  top_mean_ps top_min_ps top_max_ps bank_pins_ps bank_registers_ps
 ======= =========== ========== ========== ============ =================
-slow    445.9       433.8      458.9      295.9        472.6
-fast    315.9       306.1      329.6      213.8        334.2
-typical 359.8       349.7      373.5      242.1        381.6
+slow    458.2       442.1      482.5      249.6        451.3
+fast    326.3       309.7      348.5      184.4        321.7
+typical 370.8       354.6      393.9      206.7        365.7
 ======= =========== ========== ========== ============ =================
 
-From the layout of release 1.0 (commit 467f324), the layout of top run 11: ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
+From the layout of top run 21 (commit 9dffd2d): ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
