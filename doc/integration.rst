@@ -92,32 +92,33 @@ block: 20 ``VDD`` straps with their left edges at x = 19.94 + 50n um and 20
 each net on every 50 um column, over its own strap. The chip must connect
 every strap.
 
-The whole sign-off run of top run 19 (commit 34b1fd9, a clean ``make -k signoff``)
-drew 722.6 mA on each rail at the typical corner (0.70 V) with the bench's workload
-activity, each bank counted at the 55.28 mW of the bank's own sign-off run in the same
-build. The figure is an estimate, because the SRAM power comes from typical-only views,
-and it leaves out glitch power, since the activity comes from a simulation without cell
-delays. Top run 16 read 508.6 mW (726.6 mA) and release 1.0 (run 11) 509.1 mW.
+The whole sign-off run of top run 21 (``signoff run --record`` on commit 9dffd2d, from an
+empty build folder) drew 779.6 mA on each rail at the typical corner (0.70 V, 545.7 mW)
+with the bench's workload activity (the texture walk), each bank counted at the 57.28 mW
+of the bank's own sign-off run in the same build. The figure is an estimate, because the
+SRAM power comes from typical-only views, and it leaves out glitch power, since the
+activity comes from a simulation without cell delays. Top run 19 read 505.8 mW (722.6 mA)
+with the earlier workload.
 
 The current of each strap is the sum over the M8 to M9 vias under it of the same run's
 segment currents (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), as
 ``scripts/strap_currents.py`` adds them, with the bank columns read from the routed DEF.
-The 20 straps of each rail carry 722.6 mA together, which is the rail's whole current at
+The 20 straps of each rail carry 779.6 mA together, which is the rail's whole current at
 0.70 V.
 
 ====== ========== ========== ===================== ============== ============== ===========
 rail   total      mean per   largest (mA)          straps over    straps over    east strap
        (mA)       strap (mA)                       the banks (mA) the hub (mA)   (mA)
 ====== ========== ========== ===================== ============== ============== ===========
-VDD    722.6      36.1       57.7 (x = 869.94 um)  45.6 to 57.7   4.0 to 14.7    19.7
-VSS    722.6      36.1       56.9 (x = 927.94 um)  49.6 to 56.9   4.4 to 13.7    14.1
+VDD    779.6      39.0       61.2 (x = 219.94 um)  49.0 to 61.2   6.2 to 19.1    20.7
+VSS    779.6      39.0       60.3 (x = 227.94 um)  53.2 to 60.3   6.5 to 18.9    14.7
 ====== ========== ========== ===================== ============== ============== ===========
 
 Twelve straps of each rail lie over the bank columns, seven over the hub between bank
-columns 1 and 2, and one over the east region. The chip's supply must deliver up to 58 mA
-into a strap over a bank column (58.3 mA on run 16, 62 mA on run 11). Sign-off feeds every
-strap along its whole length. With one bump of each net every 50 um along a strap, M9
-itself adds drop that the figures below leave out (Plan, Power grid).
+columns 1 and 2, and one over the east region. The chip's supply must deliver up to 62 mA
+into a strap over a bank column (57.7 mA on run 19). Sign-off feeds every strap along its
+whole length. With one bump of each net every 50 um along a strap, M9 itself adds drop
+that the figures below leave out (Plan, Power grid).
 
 The specification limits the static drop to 3% of the 0.63 V supply (18.9 mV), shared as
 6.3 mV inside a bank and 12.6 mV in the top grid. Sign-off reads the drop at the typical
@@ -128,20 +129,20 @@ it.
 ======================== ============= ============= ======= ==========================
 static drop (mV)         VDD           VSS           share   run
 ======================== ============= ============= ======= ==========================
-inside a bank            4.68          4.78          6.3     bank's whole sign-off run,
-                                                             commit 34b1fd9
-top grid                 11.7          12.2          12.6    top run 19, whole sign-off,
-                                                             commit 34b1fd9
-bank and top grid        16.4          17.0          18.9    sum of the first two rows
+inside a bank            4.69          4.78          6.3     bank's whole sign-off run,
+                                                             commit 33f9563
+top grid                 10.9          9.95          12.6    top run 21, whole sign-off,
+                                                             commit 9dffd2d
+bank and top grid        15.6          14.7          18.9    sum of the first two rows
 ======================== ============= ============= ======= ==========================
 
-The top grid's worst nodes on run 19 lie in the spine at the hub's middle, in the
-analysis's node voltages (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``): a clock leaf
-buffer at (497.2, 136.4 um) on VDD (0.6883 V) and a filler at (500.1, 110.2 um) on VSS
-(12.2 mV); run 16 read 11.2 and 10.3 mV at clock leaf buffers near them. Run 11 of
-release 1.0 read 22.1 and 20.0 mV at the banks, before the grid was completed after
-placement. Every figure of this section rests on the SRAMs' typical-only power and is an
-estimate. The chip's own drop adds to all of them.
+The top grid's worst nodes on run 21 lie at the banks' supply pins, in the analysis's
+node voltages (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``): bank 7 on VDD (10.85 mV,
+at 890.5 / 82.1 um) and bank 0 on VSS (9.95 mV, at 76.1 / 164.6 um). On run 20, with M5
+every 10.8 um and one net's M6 strap missing at each edge of the spine, the top's own cells
+were the worst (17.2 mV on VDD at a clock leaf buffer in the hub, 14.6 mV on VSS at the
+spine's north edge). Every figure of this section rests on the SRAMs' typical-only power
+and is an estimate. The chip's own drop adds to all of them.
 
 Clocks
 ------

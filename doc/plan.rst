@@ -645,12 +645,19 @@ after placement (commit ee3423f, and the east edge's strap in run 14):
 - the middle pair is 0.416 um wide, 0.072 um apart;
 - M7 stands every 3.6 um for each net within 12.5 um of each bank's middle,
   and every 10.8 um elsewhere, as before;
-- a VSS strap on M6 runs along the spine's south edge at 105.03 um, where
-  the regular one (104.49 um) falls into the south bank row's halo and the
-  edge's cells reached VSS on M6 only 7 to 11 um away over the M5 straps;
+- each edge of the spine has an M6 strap of each net clear of the bank
+  rows' halos: VSS at 105.03 um and VDD at 105.57 um in the south, where the
+  regular VSS strap (104.49 um) falls into the halo, and VSS at 141.75 um
+  below the regular VDD strap at 142.29 um in the north (commit 422ef76);
+  before that, the edge's cells reached the missing net on M6 only 5 to 11
+  um away over the M5 straps;
 - a VSS strap on M5 runs along the core's east edge at 986.94 um, since the
-  regular ones end at 980.64 um and the L2 port's cells along that edge
-  reached VSS over their rails.
+  regular ones end at 983.34 um and the L2 port's cells along that edge
+  reach VSS over their rails.
+
+M5 stands every 5.4 um for each net over the whole core (commit 422ef76);
+at 10.8 um the hub's dense cells reached their straps along up to 5.4 um
+of rail.
 
 The extra straps stand over the banks and at the edges. Built in the
 floorplan, they changed the placer's congestion estimate, and its hub then
@@ -670,6 +677,9 @@ M8 2.0 um every 6.25 um             12.5 (VDD)     22.8 / 23.7    top run 9 (top
 and M6 pairs across bank middles    11.1 / 16.4    22.1 / 20.0    top run 11 (top_ir6c)
 completed after placement           12.0 / 12.7    10.6 / 9.7     top run 13, whole run
 and the east edge's VSS strap        11.2 / 10.3    10.6 / 9.7     top run 14, whole run
+same grid, texture-walk workload    17.2 / 14.6    under those    top run 20, whole run
+M5 every 5.4 um, both nets at the   under those    10.9 / 9.95    top run 21, whole run
+spine's edges
 =================================== ============== ============== ==============
 
 Sign-off gives these as shares of the typical 0.70 V; its limit for the

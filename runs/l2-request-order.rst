@@ -50,12 +50,37 @@ shared comparison, AND-OR mask, OR of a masked row           21,317   8,805.7
 
 The first separate coding stopped the floorplan at 63.06% and the shared
 one with a bit loop at 63.13%. The shared comparison adds the least logic
-(a 16-bit mask mux and the gating of the two choices), and its coding with
-the OR of a masked row also gave the smallest area. It is the one in
-rtl/bank/miss_table.sv: the floorplan takes 8,958.5 um2, 62.86% of the
-outline, 19.4 um2 under the limit. The spread of 37 um2 between codings of
-the same logic is larger than that margin, so the next change of the bank's
-RTL may stop the floorplan again.
+(a 16-bit mask and the gating of the two choices). Its coding with a mux
+and the OR of a masked row gave the smallest area (62.86% of the outline,
+commit 045dd14), but its layout missed setup: after the routed ECO the
+flow read -7.7 ps, and -6.8 ps with eight rounds of repair instead of
+three, and the bank's sign-off read -1.1 ps (2 of 8,495 endpoints), at
+decoder palette registers (``u_decode_low.alpha_palette_q[103]``) that one
+shared driver feeds in both pin channels, 80 um apart. Synthesis makes the
+two halves' palettes from the same logic, and that placement put the
+driver 55 um from the low half's register, with 33 ps of clock skew
+against the path.
+
+The coding with the mask as AND-OR and the OR of a masked row (commit
+33f9563) takes 8,975.2 um2, 62.98% of the outline, 2.7 um2 under the limit.
+Its bank, from an empty build folder with the default three rounds of
+repair (two were used):
+
+=========================== ============= =============
+figure                      045dd14       33f9563
+=========================== ============= =============
+floorplan, cells and macros 62.86%        62.98%
+tree stage setup / hold     +7.4 / +8.0   +17.0 / +8.1
+global route setup          -103.5        -26.9
+routed setup                -32.0         -3.6
+ECO setup / hold (ps)       -7.7 / +11.1  +11.8 / +11.1
+ECO utilization             68.6%         68.5%
+ECO overflow (tracks)       1,831         2,535
+=========================== ============= =============
+
+The spread of 37 um2 between codings of the same logic is larger than the
+margin left, so the next change of the bank's RTL may stop the floorplan
+again, and which placement a netlist gets decides the decoder paths.
 
 Testbench
 ---------
@@ -92,3 +117,23 @@ lock,design,bench``::
 
 All 16 bench items pass there. The workload run measures 3.315 lines a
 cycle (3.310 before the mend).
+
+That run was made on the coding of commit 045dd14. The coding of commit 33f9563 was run
+through the whole sign-off of both levels (run 21, runs/top-closure.rst): the bench's
+15 items at the bank and 16 at the top pass, the request-order step with the same
+figures. The bank's mutant check catches 28 of 30 and 19 of 20 in control logic. Its
+survivors are 7 (a clock gate's test enable at 1, runs/mutants.rst), 23 and 98:
+
+* 23 (``miss_table.sv``, ``~l2req_valid`` stuck at 0 in the load of the L2 request
+  register) is the survivor that runs/mutants.rst describes as bank 21. The register
+  then loads only in a cycle in which the station takes a request, and the request
+  leaves a cycle later. With the age order the entry it sends is still the oldest
+  that is ready when it loads, and the Interface leaves the cycle in which a miss
+  reaches ``l2_req_valid`` free, so a test written from it cannot tell the two apart.
+  This is a reading of the code, not a proof.
+* 98 (``bank_lookup.sv``, ``phase_a`` stuck at 1 in ``fill_b4``) is new in this draw.
+  A fill's last data read then also releases its way one cycle early, in its b3 cycle.
+  A way so released can be chosen as a victim, and its valid bit cleared, one cycle
+  before the fill's last read; a lookup of the old block in that cycle would miss. The
+  bench has no test aimed at that cycle, and none was written here; the survivor is
+  listed as a weakness of the bench.

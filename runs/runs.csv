@@ -108,4 +108,8 @@ ci-trial-13,all,6eb55dc,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone wit
 top-signoff-20,texture_cache,552a2d6,signoff,2.1,0.0,5.2,1965,0,,,top-closure.rst,the top's whole sign-off on run 20 (layout of e1a48a6): SIGNOFF FAIL on ir alone (17.2 / 14.6 mV; 2.46% / 2.09% against 2%); 540.72 mW; DRC and LVS and routing and gate-level runs and slack pass; top target check fails ir_drop_top and the sum; IR split fails
 bench-5,texture_cache,ca94e90,bench,,,,,,,,bench-reset-order.rst,placed bursts in the waiting-order step: every pair of entries 4 to 15 meets as oldest waiting and next; bank mutants 28 of 30 (age-matrix survivors 14 and 21 caught); top 30 of 30 and 19 of 20
 ci-trial-14,all,cb64fc3,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1486 s; both routed levels repeated run 20 byte for byte; bank mutants 28 of 30
-bench-6,texture_cache,HEAD,bench,,,,,,,,l2-request-order.rst,request_order step in starve: pre-mend RTL BENCH FAIL (a miss sent 5989 cycles after acceptance and 1 sent after a newer miss); with the mend longest 1571 cycles and 0 passed; 16 of 16 bench items; workload 3.315 lines per cycle
+bench-6,texture_cache,045dd14,bench,,,,,,,,l2-request-order.rst,request_order step in starve: pre-mend RTL BENCH FAIL (a miss sent 5989 cycles after acceptance and 1 sent after a newer miss); with the mend longest 1571 cycles and 0 passed; 16 of 16 bench items; workload 3.315 lines per cycle
+bank-order-1,texture_bank,045dd14,eco,-7.7,-32.6,11.1,1831,0,3691.1,68.6,l2-request-order.rst,L2 request order with the mask chosen by a mux; floorplan 62.86%; decoder palette registers fed in both pin channels miss setup; eight repair rounds -6.8 ps; bank sign-off -1.1 ps at 2 endpoints; not kept
+grid-trial-21,texture_cache,422ef76,eco,3.0,0.0,11.7,5254,0,12411.4,52.1,top-closure.rst,M5 every 5.4 um and both nets at each spine edge on the bank of 045dd14 (scratch build); signoff --only power and ir: 8.99 mV VDD and 7.33 mV VSS with the banks left out (87.3 mW in the top's cells); not kept
+bank-21,texture_bank,33f9563,eco,11.8,0.0,11.1,2535,0,3673.4,68.5,l2-request-order.rst,L2 request order with an AND-OR mask; floorplan 62.98%; whole sign-off SIGNOFF PASS (setup +14.5 ps / hold +10.7 ps; 57.28 mW; 4.69 / 4.78 mV; mutants 28 of 30 and 19 of 20); target check utilization 67.6%
+top-closure-21,texture_cache,9dffd2d,eco,0.8,0.0,11.5,1812,0,12470.0,52.1,top-closure.rst,the grid of 422ef76 on the bank of run 21; overflow at global route; 81375 cells; two repeaters resized by name; signoff --only slack +5.0 ps / +4.1 ps (before the resize -0.017 ps at one endpoint)
