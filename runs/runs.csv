@@ -113,3 +113,4 @@ bank-order-1,texture_bank,045dd14,eco,-7.7,-32.6,11.1,1831,0,3691.1,68.6,l2-requ
 grid-trial-21,texture_cache,422ef76,eco,3.0,0.0,11.7,5254,0,12411.4,52.1,top-closure.rst,M5 every 5.4 um and both nets at each spine edge on the bank of 045dd14 (scratch build); signoff --only power and ir: 8.99 mV VDD and 7.33 mV VSS with the banks left out (87.3 mW in the top's cells); not kept
 bank-21,texture_bank,33f9563,eco,11.8,0.0,11.1,2535,0,3673.4,68.5,l2-request-order.rst,L2 request order with an AND-OR mask; floorplan 62.98%; whole sign-off SIGNOFF PASS (setup +14.5 ps / hold +10.7 ps; 57.28 mW; 4.69 / 4.78 mV; mutants 28 of 30 and 19 of 20); target check utilization 67.6%
 top-closure-21,texture_cache,9dffd2d,eco,0.8,0.0,11.5,1812,0,12470.0,52.1,top-closure.rst,the grid of 422ef76 on the bank of run 21; overflow at global route; 81375 cells; two repeaters resized by name; signoff --only slack +5.0 ps / +4.1 ps (before the resize -0.017 ps at one endpoint)
+top-signoff-21,texture_cache,9dffd2d,signoff,5.0,0.0,4.1,1812,0,,,top-closure.rst,the top's whole sign-off on run 21: SIGNOFF FAIL only on the stale pending row texture_cache:ir (drop 10.9 / 9.95 mV passes); 545.72 mW; 28 checks pass; flat timing func slow setup -14.4 ps at 3 l2_req_data outputs; top target check fails SLVT share 37.00%

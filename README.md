@@ -12,58 +12,68 @@ bank.
 
 ![routed top level](doc/images/texture_cache_routed.png)
 
-The picture is the routed top level of run 20 (commit 7b342e4), with the layers above M5
+The picture is the routed top level of run 21 (commit 9dffd2d), with the layers above M5
 left out: the eight bank placements (north row R0, south row MX) around the spine, the
 crossbar hub between bank columns 1 and 2 with the SM stations above and below it, and the
 east region at the right.
 
-**Status: run 20, not signed off: the top's static drop misses its limit.** Run 20 lays
-out the RTL of commit 7b342e4 (waiting misses served in the order of their allocation, the
-core registers' read data kept through a core reset, the APB assertions stopped at the
-port's reset) with the bank on its frozen 143.424 x 99.36 um outline, from an empty build
-folder, and its top ECO resizes four repeaters by name (commit e1a48a6; runs/top-closure.rst,
-Run 20; runs/bank-outline.rst):
+**Status: run 21, not signed off: the top's whole run fails only on a pending row that the run made stale, and flat timing misses at three output ports.** Run 21 lays out the RTL of commit 33f9563 (a bank's L2
+requests sent oldest first, on top of the mends of commit 7b342e4: waiting misses served in
+the order of their allocation, the core registers' read data kept through a core reset,
+the APB assertions stopped at the port's reset) with the bank on its frozen 143.424 x 99.36
+um outline and the top grid of commit 422ef76 (M5 every 5.4 um for each net, both nets'
+M6 straps at each edge of the spine), from an empty build folder; its top ECO resizes two
+repeaters by name (commit 9dffd2d; runs/top-closure.rst, Run 21; runs/l2-request-order.rst):
 
-- the bank gives SIGNOFF PASS in its whole run (28 checks; setup +12.2 ps, hold +10.6 ps,
-  56.97 mW, static drop 4.69 mV on VDD and 4.78 mV on VSS), with the testbench of commit
-  7b53e36, and meets its die-area goal of 14,251 um2;
-- the bank's routed layout takes 67.4% of its outline in cells and macros, 0.4 points
-  over the 63% within 4 points of the target check (66.7% on run 19), and is listed in
+- the bank gives SIGNOFF PASS in its whole run (28 checks; setup +14.5 ps, hold +10.7 ps,
+  57.28 mW, static drop 4.69 mV on VDD and 4.78 mV on VSS; mutants 28 of 30 and 19 of 20)
+  and meets its die-area goal of 14,251 um2. Its synthesized cells and macros take 62.98%
+  of the outline, 2.7 um2 under the floorplan's 63% stop;
+- the bank's routed layout takes 67.6% of its outline in cells and macros, 0.6 points
+  over the 63% within 4 points of the target check (67.4% on run 20), and is listed in
   signoff/pending;
-- the top's whole run (commit 552a2d6) gives SIGNOFF FAIL on the static drop alone: 17.2 mV
-  on VDD (2.46%) at the hub's north edge and 14.6 mV on VSS (2.09%) at the spine's north
-  edge, against 2%. Its 28 other checks pass, DRC, LVS, routing, the gate-level runs and
-  setup and hold (+2.1 ps and +5.2 ps) among them. The top's own cells draw 85.0 mW with
-  the texture-walk workload, against 63.5 mW on run 19, whose drop on the same grid was
-  11.7 and 12.2 mV (runs/top-closure.rst, Run 20, the top's whole sign-off). The top's
-  target check and the IR split fail on the same drop; the rest of the target check passes;
-- the bench's workload run measures 3.310 lines a cycle with every hit at 11 cycles. The
+- the top's whole run (commit 9dffd2d) gives SIGNOFF FAIL on one item: the static drop now
+  passes (10.9 mV on VDD, 1.55%, and 9.95 mV on VSS, 1.42%, against 2%; 17.2 and 14.6 mV
+  on run 20), and the sign-off fails its ir group because signoff/pending still named that
+  drop as failing when the run started (``nothing fails under the pending row
+  texture_cache:ir: remove the row``). The row is removed since; the run was not repeated.
+  Its other checks pass, DRC, LVS, routing, the gate-level runs, mutants, power (545.7 mW)
+  and setup and hold (+5.0 ps and +4.1 ps) among them (runs/top-closure.rst, Run 21);
+- the bench's workload run measures 3.315 lines a cycle with every hit at 11 cycles. The
   walk leaves out each SM's newest two spans, which its L1 still holds, as the slot model
-  always did; with them included the bench gave 2.949 to 3.218 on four seeds
-  (runs/bench-throughput.rst);
-- flat timing across both levels on these sign-off outputs meets both modes at both
-  corners (setup +1.2 ps, hold +4.6 ps);
-- the own checks on the run-20 layouts pass: equivalence of both levels' last netlists,
-  the scan shift through all 37 chains of the top and 4 of the bank, the four-state reset
-  runs of both levels, the floorplan checks and the fill-register proofs, each with its
-  planted fault.
+  always did; with them included the bench gave 2.949 to 3.218 on four seeds on the RTL of
+  run 20 (runs/bench-throughput.rst);
+- flat timing across both levels on these sign-off outputs (``make flat-timing``) meets
+  both modes at the fast corner and the shift mode at the slow corner, and the paths between
+  top and banks everywhere, but misses the functional mode's setup at the slow corner by
+  14.4 ps at 3 top-internal paths to the ``l2_req_data`` outputs, which the top's sign-off
+  reads at +34.9 ps with the same reference register; the difference is not explained yet,
+  and the miss is listed;
+- the own checks that a CI trial of commit 9dffd2d in a clean clone ran before it was
+  stopped pass, each with its planted fault: the model and decoder checks, the function
+  checks of both levels, the fill-register proofs, the four-state reset runs (top RTL,
+  routed bank), the scan shift through the bank's 4 chains, the bank's floorplan check,
+  stage figures and early run, and the equivalence of the routed bank, whose layout
+  repeated the main build's figures. The top's equivalence, scan shift, floorplan check and
+  early run were not reached there and were not run on run 21.
+  On the whole runs, the IR split passes (10.90 / 9.95 mV in the top grid, 15.59 / 14.73
+  mV with the bank) with its 4 planted faults caught; the top's target check passes 25
+  items and fails the SLVT share (37.00% against 35%, listed), so its planted SLVT fault
+  cannot be shown, and its 12 other planted faults are caught; the bank's target check fails
+  only its listed utilization;
 
-The testbench of commit ca94e90 places the misses of its waiting-order step in chosen
-entries, and the sign-off's mutant check then catches 28 of 30 mutants at the bank (both
-age-matrix survivors of the earlier bench) and 30 of 30 and 19 of 20 at the top
-(`--only lock,design,bench,coverage,mutants` at both levels; runs/bench-reset-order.rst).
-The whole runs above used the earlier bench.
+The last CI run of the README's test command that passed in a clean clone is that of
+commit cb64fc3 (runs/ci-trial.rst); a trial of commit 9dffd2d was stopped when a whole
+sign-off run beside it was killed for want of memory, and was not repeated.
 
-The last whole top sign-off that passed is that of run 19 (commit 34b1fd9, SIGNOFF PASS,
-29 checks), on the RTL and workload before these mends.
-
-What is not closed: the top's static drop on run 20, which needs a denser grid over the
-hub's north edge and the spine's north edge and so a new top layout; the thin margins of
-+2.1 and +5.2 ps at sign-off; the bank's utilization (67.4%); both levels are routed past
-the global router's overflow check (bank 2,419 tracks after its ECO, 2,220 at global
-route; top 1,965 at global route, against the derated 75% capacity), with 0 router
-violations. Each is listed in signoff/pending with its cause. The pin order is issued to
-the SM, L2 and clock owners for agreement and is not yet accepted.
+What is not closed: the top's whole run to be repeated without the stale pending row; flat timing's
+miss at the ``l2_req_data`` outputs; the thin margins of +5.0 and +4.1 ps at sign-off; the
+bank's utilization (67.6%) and the 2.7 um2 left under its floorplan's 63% stop; both levels
+are routed past the global router's overflow check (bank 2,535 tracks after its ECO, 2,431
+at global route; top 1,812 at global route, against the derated 75% capacity), with 0
+router violations; the bank's mutant survivor 98, for which no test was written
+(runs/l2-request-order.rst). Each is listed in signoff/pending with its cause. The pin
+order is issued to the SM, L2 and clock owners for agreement and is not yet accepted.
 
 Release 1.0 (commit 467f324, runs/release-1.0.rst) was signed off at the bank only; its
 top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both closed since
@@ -73,18 +83,18 @@ top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both close
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lines per cycle, texture walk | at least 3.2 | 3.310, mean of six walks (3.189 to 3.381); twelve seeds from reset 3.155 to 3.420, median 3.282 | bench `workload` on the texture walk of the throughput note, in the sign-off's bench at both levels (commit 7b53e36) and twelve seeds in the simulator (commit 5cd32ef, runs/bench-throughput.rst) |
+| lines per cycle, texture walk | at least 3.2 | 3.315 in the sign-off's workload run (mean of six walks); on the RTL of run 20, 3.310, and twelve seeds from reset 3.155 to 3.420, median 3.282 | bench `workload` on the texture walk of the throughput note, in the whole sign-off of both levels of run 21 (commits 33f9563 and 9dffd2d); the twelve seeds in the simulator on commit 5cd32ef (runs/bench-throughput.rst) |
 | largest hit latency | at most 14 cycles | 11 | same runs |
-| bench, mutants | every run passes; 85% of mutants | 16 of 16 bench items at the top, 15 of 15 at the bank; mutants pass, top 30 of 30 and 19 of 20 caught, bank 28 of 30 (survivors 7 and 24, runs/bench-reset-order.rst) | `signoff run --only lock,design,bench,coverage,mutants` at both levels, commit ca94e90 |
-| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +12.2 ps, hold +10.6 ps at sign-off (SIGNOFF PASS); +11.9 ps and +11.1 ps in the flow | bank's whole sign-off of run 20, commit 7b53e36 |
-| core clock, top | as above | setup +2.1 ps, hold +5.2 ps at sign-off; flow +2.5 ps and +9.8 ps | top's whole sign-off of run 20 (layout of e1a48a6), commit 552a2d6 |
-| flat timing | closes across both levels | met in both modes at both corners (setup +1.2 ps, hold +4.6 ps) | `make flat-timing` on the run-20 sign-off outputs, commit e1a48a6 |
-| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 2,419 tracks (bank, after its ECO; 2,220 at global route) and 1,965 (top, at global route), listed | ECO and global route stages of run 20, commit e1a48a6 |
-| partition utilization | 63% within 4 points | 67.4% routed (3,571 um2 of cells and 6,031 um2 of macros), listed | own target check on run 20, commit 7b342e4 |
-| bank outline | at most 14,251 um2, fixed at RTL freeze | 143.424 x 99.36 um; synthesized cells and macros 62.83% of it | bank's whole sign-off and floorplan of run 20 |
-| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS); top grid 17.2 mV (VDD) and 14.6 mV (VSS), in all 21.9 and 19.4 mV, listed | whole sign-off of both levels on run 20 and the own IR split, commit 552a2d6 |
-| electrical, top | within Liberty limits | met (13 of 13 items) | top's whole sign-off of run 20, commit 552a2d6 |
-| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels, with their planted faults | own checks on the run-20 layouts: the bank's at commit 7b342e4, the top's again at e1a48a6 |
+| bench, mutants | every run passes; 85% of mutants | 16 of 16 bench items at the top, 15 of 15 at the bank; mutants pass, top 30 of 30 and 19 of 20 caught (survivor 93), bank 28 of 30 (survivors 7 and 23) and 19 of 20 (survivor 98) (runs/l2-request-order.rst) | whole sign-off of both levels of run 21 |
+| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +10.7 ps at sign-off (SIGNOFF PASS); +11.8 ps and +11.1 ps in the flow | bank's whole sign-off of run 21, commit 33f9563 |
+| core clock, top | as above | setup +5.0 ps, hold +4.1 ps at sign-off; flow +0.8 ps and +11.5 ps | top's whole sign-off of run 21, commit 9dffd2d |
+| flat timing | closes across both levels | func slow setup -14.4 ps at 3 top-internal paths to `l2_req_data`, listed; hold +28.2 / +4.1 ps (slow / fast); every path between top and banks meets | `make flat-timing` on the run-21 sign-off outputs of both levels |
+| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 2,535 tracks (bank, after its ECO; 2,431 at global route) and 1,812 (top, at global route), listed | ECO and global route stages of run 21 |
+| partition utilization | 63% within 4 points | 67.6% routed (3,606 um2 of cells and 6,031 um2 of macros), listed | own target check on run 21, commit 33f9563 |
+| bank outline | at most 14,251 um2, fixed at RTL freeze | 143.424 x 99.36 um; synthesized cells and macros 62.98% of it | bank's whole sign-off and floorplan of run 21 |
+| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS); top grid 10.9 mV (VDD) and 9.95 mV (VSS), in all 15.6 and 14.7 mV | whole sign-off of both levels on run 21 and the own IR split, commits 33f9563 and 9dffd2d |
+| electrical, top | within Liberty limits | met (13 of 13 items) | top's whole sign-off of run 21, commit 9dffd2d |
+| equivalence, scan, reset | proved; every chain; no unknown control output | bank: pass with their planted faults; top: reset runs pass, equivalence and scan shift not run on run 21 | CI trial of commit 9dffd2d, stopped before the top's checks |
 
 ## Hand-off
 
@@ -134,6 +144,8 @@ runs/trials/clock-latency.patch, runs/trials/no-route-repair.patch and
 tools/trials/top_eco_trial.tcl on commit 649ae4a (runs/clock-latency-trial.rst), and
 runs/trials/top-return-mux-boxes.patch on commit e0a784a (runs/top-overflow.rst), and
 tools/trials/top-eco-all-gains.patch and tools/trials/top-eco-area-30.patch on commit
-7b342e4 (runs/top-closure.rst, Run 20). The
-top ECO's list of cells resized by name (flow/top/eco.tcl) holds for the layout of run 20
-(commit e1a48a6) and stops the stage on any other.
+7b342e4 (runs/top-closure.rst, Run 20). runs/trials/top-run20-resize.patch holds the
+top ECO's list of four repeaters resized by name for the layout of run 20, as it stood in
+flow/top/eco.tcl from commit e1a48a6 until commit 422ef76 took it out; it applies on
+commits 422ef76 to 33f9563. The list now in flow/top/eco.tcl holds for the layout of run 21
+(commit 9dffd2d) and stops the stage on any other.
