@@ -67,7 +67,7 @@ commit cb64fc3 (runs/ci-trial.rst); a trial of commit 9dffd2d was stopped when a
 sign-off run beside it was killed for want of memory, and was not repeated.
 
 What is not closed: the top's whole run to be repeated without the stale pending row; flat timing's
-miss at the ``l2_req_data`` outputs; the thin margins of +5.0 and +4.1 ps at sign-off; the
+miss at the ``l2_req_data`` outputs; the top's SLVT share (37.00% against 35% in the target check); the thin margins of +5.0 and +4.1 ps at sign-off; the
 bank's utilization (67.6%) and the 2.7 um2 left under its floorplan's 63% stop; both levels
 are routed past the global router's overflow check (bank 2,535 tracks after its ECO, 2,431
 at global route; top 1,812 at global route, against the derated 75% capacity), with 0
