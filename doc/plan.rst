@@ -845,7 +845,8 @@ illegal      formats 0, 6 and 7, ERROR and ILLEGAL
 rules        L1s that present in closed slots, for other banks and late
 starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
 replacement  the pseudo-LRU rule, pinning by waiting fill returns, and
-             freed ways taken by waiting misses in allocation order
+             freed ways taken by waiting misses in allocation order, also
+             beside a new miss's L2 request
 ============ =================================================================
 
 The throughput of 3.2 lines a cycle is judged on the texture walk of the

@@ -2320,6 +2320,7 @@ module texture_cache_tb;
     evict_waiting_round();
     waiting_order_rounds();
     waiting_order_spread();
+    retry_beside_request();
     check_counters();
   endtask
 
@@ -3017,6 +3018,104 @@ module texture_cache_tb;
                                       placed - placed_right, placed));
     end
     spread_on = 0;
+  endtask
+
+  // FREED WAY BESIDE A NEW MISS
+  // A waiting miss that takes a freed way and a new miss become ready to send their L2
+  // requests together when the fill return that frees the way is followed, in the next
+  // slot of its bank, by a miss of another set. In every bank b, four held misses pin
+  // the ways of set BESIDE_SET, the first from SM b, and a fifth miss waits. SM b - 1
+  // then brings a miss of a new set in each of its slots of bank b while the first
+  // pinned block is released, so that the slot after its fill return to SM b carries
+  // one of them. Each miss must send one L2 request, with a tag that is not outstanding.
+  localparam logic [33:0] BESIDE_BASE = 34'h0_E300_0000;
+  localparam int BESIDE_SET = 50;
+  localparam int BESIDE_STREAM = 6;
+
+  task automatic retry_beside_request();
+    longint start;
+    block_key_t pinned [BANKS][4];
+    block_key_t waiter [BANKS];
+    block_key_t stream [BANKS][$];
+    block_key_t all_blocks [$];
+    int met;
+    int waited;
+    bit pending;
+
+    start = cycle;
+    u_scoreboard.logging = 1;
+    u_scoreboard.return_log.delete();
+    u_scoreboard.fetch_log.delete();
+
+    // four held misses pin every way of the set, and a fifth waits
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int n = 0; n < 4; n++) begin
+        pinned[bank][n] = key_of(FMT_BC1, BESIDE_BASE + 34'(512 * n) + 34'(index_of(BESIDE_SET, bank)));
+        all_blocks.push_back(pinned[bank][n]);
+        l2_hold[pinned[bank][n]] = 1;
+        push_key((bank + n) % SMS, pinned[bank][n]);
+      end
+    wait_accepted("misses that pin a set", 400);
+    repeat (24) @(posedge clk);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      waiter[bank] = key_of(FMT_BC1, BESIDE_BASE + 34'(512 * 4) + 34'(index_of(BESIDE_SET, bank)));
+      all_blocks.push_back(waiter[bank]);
+      push_key((bank + 4) % SMS, waiter[bank]);
+    end
+    wait_accepted("misses that wait for a way", 400);
+    repeat (24) @(posedge clk);
+
+    // misses of new sets in every slot of SM b - 1 while the first pinned block returns
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int i = 0; i < BESIDE_STREAM; i++) begin
+        stream[bank].push_back(key_of(FMT_BC1, BESIDE_BASE + 34'(512 * 8) + 34'(index_of(BESIDE_SET + 1 + i, bank))));
+        all_blocks.push_back(stream[bank][$]);
+        push_key((bank + SMS - 1) % SMS, stream[bank][$]);
+      end
+    for (int bank = 0; bank < BANKS; bank++)
+      l2_hold.delete(pinned[bank][0]);
+
+    waited = 0;
+    pending = 1;
+    while (pending && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      pending = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (u_scoreboard.fetch_count(waiter[bank]) == 0)
+          pending = 1;
+    end
+    if (pending)
+      report_error(cycle, "freed way beside a new miss: a waiting miss sent no L2 request within 1000 cycles of the release");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int n = 1; n < 4; n++)
+        l2_hold.delete(pinned[bank][n]);
+    wait_drained("freed way beside a new miss", 4000);
+
+    // A return in cycle 11 of the slot before a request's acceptance (two cycles)
+    // shows as beat 0 nine cycles after that acceptance.
+    met = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit meets;
+      meets = 0;
+      foreach (u_scoreboard.return_log[r])
+        if (u_scoreboard.return_log[r].key == pinned[bank][0] && !u_scoreboard.return_log[r].hit)
+          foreach (u_scoreboard.return_log[s])
+            if (u_scoreboard.return_log[s].sm == (bank + SMS - 1) % SMS && !u_scoreboard.return_log[s].hit
+                && u_scoreboard.return_log[s].accept + 9 == u_scoreboard.return_log[r].first_beat
+                && u_scoreboard.return_log[s].key[2:0] == 3'(bank))
+              meets = 1;
+      met += meets;
+      if (!meets)
+        report_error(cycle, $sformatf("freed way beside a new miss: in bank %0d no miss was accepted in the slot after the fill return of %s",
+                                      bank, key_text(pinned[bank][0])));
+    end
+    foreach (all_blocks[i])
+      if (u_scoreboard.fetch_count(all_blocks[i]) != 1 || returns_of(all_blocks[i], 0) != 1)
+        report_error(cycle, $sformatf("freed way beside a new miss: %s fetched %0d times and returned %0d times, expected once each",
+                                      key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]), returns_of(all_blocks[i], 0)));
+    $display("freed way beside a new miss: %0d of %0d banks took a miss in the slot after the fill return that freed the way, %0d cycles",
+             met, BANKS, cycle - start);
   endtask
 
   // REGISTER READ CUT BY A CORE RESET
