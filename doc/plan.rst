@@ -846,7 +846,8 @@ rules        L1s that present in closed slots, for other banks and late
 starve       SMs that hold their credits, L2 back-pressure, slow L2 credits
 replacement  the pseudo-LRU rule, pinning by waiting fill returns, and
              freed ways taken by waiting misses in allocation order, also
-             beside a new miss's L2 request
+             beside a new miss's L2 request and behind a fill return held
+             for a credit
 ============ =================================================================
 
 The throughput of 3.2 lines a cycle is judged on the texture walk of the

@@ -2321,6 +2321,7 @@ module texture_cache_tb;
     waiting_order_rounds();
     waiting_order_spread();
     retry_beside_request();
+    waiting_behind_held_fill();
     check_counters();
   endtask
 
@@ -3116,6 +3117,151 @@ module texture_cache_tb;
                                       key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i]), returns_of(all_blocks[i], 0)));
     $display("freed way beside a new miss: %0d of %0d banks took a miss in the slot after the fill return that freed the way, %0d cycles",
              met, BANKS, cycle - start);
+  endtask
+
+  // WAITING MISS BEHIND A HELD FILL RETURN
+  // Of two fill returns of one line, the one that waits for a credit keeps the way pinned
+  // after the other has left. In every bank, SM 0 and SM HELD_PARTNER(b) miss on block A
+  // of set HELD_SET, three held misses pin the other ways and a fifth miss waits. SM 0
+  // holds its credits and uses them up on hits first. A is then released while the SM
+  // before the partner hits a line of another set in each of its slots of the bank. The
+  // waiting miss may send its L2 request only after SM 0 has been given its fill return.
+  localparam logic [33:0] HELD_BASE = 34'h0_E400_0000;
+  localparam int HELD_SET = 52;
+  localparam int HELD_HITS = 6;
+
+  function automatic int held_partner(int bank);
+    return 2 + bank % 6;
+  endfunction
+
+  function automatic int held_hits();
+    int total;
+    total = 0;
+    foreach (u_scoreboard.return_log[r])
+      if (u_scoreboard.return_log[r].sm == 0 && u_scoreboard.return_log[r].hit)
+        total++;
+    return total;
+  endfunction
+
+  task automatic wait_others_accepted(string what, int limit);
+    int waited;
+    waited = 0;
+    while (stream_total() != l1_stream[0].size() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (stream_total() != l1_stream[0].size())
+      report_error(cycle, $sformatf("%s: %0d requests not accepted after %0d cycles", what,
+                                    stream_total() - l1_stream[0].size(), limit));
+  endtask
+
+  task automatic waiting_behind_held_fill();
+    longint start;
+    block_key_t shared_block [BANKS];
+    block_key_t pinned [BANKS][3];
+    block_key_t waiter [BANKS];
+    block_key_t resident [BANKS][2];
+    block_key_t all_blocks [$];
+    int waited;
+    bit pending;
+
+    start = cycle;
+    u_scoreboard.logging = 1;
+    u_scoreboard.return_log.delete();
+    u_scoreboard.fetch_log.delete();
+
+    // lines of another set for the hits
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int n = 0; n < 2; n++) begin
+        resident[bank][n] = key_of(FMT_BC1, HELD_BASE + 34'(512 * (8 + n)) + 34'(index_of(HELD_SET + 1, bank)));
+        push_key(1, resident[bank][n]);
+      end
+    wait_drained("lines for the hits beside a held fill return", 2000);
+
+    // SM 0 misses on A in every bank, then spends its 12 credits on hits
+    l1_config[0].hold_credits = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      shared_block[bank] = key_of(FMT_BC1, HELD_BASE + 34'(index_of(HELD_SET, bank)));
+      all_blocks.push_back(shared_block[bank]);
+      l2_hold[shared_block[bank]] = 1;
+      push_key(0, shared_block[bank]);
+    end
+    for (int i = 0; i < 2 * BANKS; i++)
+      push_key(0, resident[i % BANKS][i / BANKS]);
+    waited = 0;
+    while (held_hits() < RETURN_PLACES && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (held_hits() < RETURN_PLACES)
+      report_error(cycle, $sformatf("held fill return: sm0 holds %0d hits after 600 cycles, expected %0d",
+                                    held_hits(), RETURN_PLACES));
+
+    // the partner joins A, three held misses pin the other ways, and a fifth waits
+    for (int bank = 0; bank < BANKS; bank++) begin
+      push_key(held_partner(bank), shared_block[bank]);
+      for (int n = 0; n < 3; n++) begin
+        pinned[bank][n] = key_of(FMT_BC1, HELD_BASE + 34'(512 * (n + 1)) + 34'(index_of(HELD_SET, bank)));
+        all_blocks.push_back(pinned[bank][n]);
+        l2_hold[pinned[bank][n]] = 1;
+        push_key(1 + (bank + n) % 7, pinned[bank][n]);
+      end
+    end
+    wait_others_accepted("misses that pin a set", 400);
+    repeat (24) @(posedge clk);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      waiter[bank] = key_of(FMT_BC1, HELD_BASE + 34'(512 * 4) + 34'(index_of(HELD_SET, bank)));
+      all_blocks.push_back(waiter[bank]);
+      push_key(1 + (bank + 3) % 7, waiter[bank]);
+    end
+    wait_others_accepted("misses that wait for a way", 400);
+    repeat (24) @(posedge clk);
+
+    // A returns beside hits of another set
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < HELD_HITS; i++)
+        push_key(held_partner(bank) - 1, resident[bank][i % 2]);
+      l2_hold.delete(shared_block[bank]);
+    end
+    waited = 0;
+    pending = 1;
+    while (pending && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      pending = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (returns_of(shared_block[bank], 0) == 0)
+          pending = 1;
+    end
+    if (pending)
+      report_error(cycle, "held fill return: the partner's fill return of a released block missing after 600 cycles");
+
+    // long enough for a wrongly freed way to be fetched into and written
+    repeat (400) @(posedge clk);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit waiting;
+      waiting = 0;
+      foreach (u_scoreboard.outstanding[0][r])
+        if (key_of(u_scoreboard.outstanding[0][r].fmt, u_scoreboard.outstanding[0][r].addr) == shared_block[bank])
+          waiting = 1;
+      if (!waiting)
+        report_error(cycle, $sformatf("held fill return: %s reached sm0 before its credits were released", key_text(shared_block[bank])));
+      if (u_scoreboard.fetch_count(waiter[bank]) != 0)
+        report_error(cycle, $sformatf("held fill return: L2 request for %s while every way of its set is pinned, one by the fill return of %s that waits for an sm0 credit",
+                                      key_text(waiter[bank]), key_text(shared_block[bank])));
+    end
+
+    l1_config[0].hold_credits = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (pinned[bank][n])
+        l2_hold.delete(pinned[bank][n]);
+    wait_drained("waiting miss behind a held fill return", 4000);
+    foreach (all_blocks[i])
+      if (u_scoreboard.fetch_count(all_blocks[i]) != 1)
+        report_error(cycle, $sformatf("held fill return: %s fetched %0d times, expected once",
+                                      key_text(all_blocks[i]), u_scoreboard.fetch_count(all_blocks[i])));
+    $display("held fill return: %0d banks, each with a miss that waited behind a fill return held for a credit, %0d cycles",
+             BANKS, cycle - start);
   endtask
 
   // REGISTER READ CUT BY A CORE RESET
