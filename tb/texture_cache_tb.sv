@@ -3238,6 +3238,22 @@ module texture_cache_tb;
 
     // long enough for a wrongly freed way to be fetched into and written
     repeat (400) @(posedge clk);
+
+    // the slot after the partner's fill return carries a hit of another set
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit meets;
+      meets = 0;
+      foreach (u_scoreboard.return_log[r])
+        if (u_scoreboard.return_log[r].key == shared_block[bank] && u_scoreboard.return_log[r].sm == held_partner(bank))
+          foreach (u_scoreboard.return_log[s])
+            if (u_scoreboard.return_log[s].sm == held_partner(bank) - 1 && u_scoreboard.return_log[s].hit
+                && u_scoreboard.return_log[s].accept + 9 == u_scoreboard.return_log[r].first_beat
+                && u_scoreboard.return_log[s].key[2:0] == 3'(bank))
+              meets = 1;
+      if (!meets)
+        report_error(cycle, $sformatf("held fill return: in bank %0d no hit of another set was accepted in the slot after the fill return of %s to sm%0d",
+                                      bank, key_text(shared_block[bank]), held_partner(bank)));
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       bit waiting;
       waiting = 0;
