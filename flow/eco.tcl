@@ -243,22 +243,44 @@ if {[info exists end_hold_margin] || [info exists free_ports]} {
     if {$added ne ""} { set overflow $added }
 }
 
-# NAMED CELLS RESIZED
-# Where the level lists cells in resize_cells, each takes the master given with it, for the
-# last misses that sign-off reads on a layout of this flow. A cell that is missing or has
-# another master than the one named stops the stage, since the list holds for one layout.
-if {[info exists resize_cells]} {
+# NAMED CELLS RESIZED OR REMOVED
+# Where the level lists cells in resize_cells, each takes the master given with it, and the
+# buffers in remove_cells are taken out, for the last misses that sign-off or flat timing
+# reads on a layout of this flow. A cell that is missing or has another master than the one
+# named stops the stage, since the lists hold for one layout.
+proc named_cell {block name master} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name" }
+    set found [[$inst getMaster] getName]
+    if {$found ne $master} { error "eco: $name is $found, not $master" }
+}
+
+if {[info exists resize_cells] || [info exists remove_cells]} {
     set cells_before_resize [cell_snapshot $block]
     set pins_before [net_pins $block]
     global_route -start_incremental
-    foreach {name from to} $resize_cells {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "eco: no cell $name to resize" }
-        set master [[$inst getMaster] getName]
-        if {$master ne $from} { error "eco: $name is $master, not $from" }
-        replace_cell $name $to
+    if {[info exists resize_cells]} {
+        foreach {name from to} $resize_cells {
+            named_cell $block $name $from
+            replace_cell $name $to
+        }
+        puts "eco: [expr {[llength $resize_cells] / 3}] named cells resized"
     }
-    puts "eco: [expr {[llength $resize_cells] / 3}] named cells resized"
+
+    # remove_buffers with no instance takes out every buffer, the clock tree's too.
+    if {[info exists remove_cells]} {
+        set names {}
+        foreach {name master} $remove_cells {
+            named_cell $block $name $master
+            lappend names $name
+        }
+        if {![llength $names]} { error "eco: remove_cells names no cell" }
+        remove_buffers {*}$names
+        foreach name $names {
+            if {[$block findInst $name] ne "NULL"} { error "eco: $name was not removed" }
+        }
+        puts "eco: [llength $names] named buffers removed"
+    }
     set added [legalize_and_reroute $block $cells_before_resize $pins_before \
         $reports/eco.resize.congestion.rpt]
     if {$added ne ""} { set overflow $added }
@@ -266,6 +288,63 @@ if {[info exists resize_cells]} {
 
 detailed_route {*}$route_args -output_drc $reports/eco.drc.rpt
 set violations [detailed_route_num_drvs]
+
+# THRESHOLD VOLTAGE RECOVERY
+# Where the level sets vt_share_goal, SLVT cells off the clock nets take their LVT twins, from
+# the most setup slack down, until SLVT cells are at most that share of the cells. A twin has
+# the same footprint and pins, so the routed wires stay. A swap that leaves the cell under
+# vt_keep_slack at the slow corner is undone.
+if {[info exists vt_share_goal]} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set logic_cells 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+        incr logic_cells
+        if {![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+        set worst 1e9
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} { set clocked 1 }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin]} {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $worst} { set worst $slack }
+            }
+        }
+        lappend candidates [list [$inst getName] $base $worst $clocked]
+    }
+    set slvt_cells [llength $candidates]
+    set goal [expr {int(floor($vt_share_goal / 100.0 * $logic_cells))}]
+    set swapped 0
+    set undone 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        if {$slvt_cells - $swapped <= $goal} break
+        lassign $candidate name base before clocked
+        if {$clocked || $before < $vt_keep_slack} continue
+        replace_cell $name ${base}_ASAP7_75t_L
+        set worst 1e9
+        foreach pin [get_pins -quiet $name/*] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+        if {$worst < $vt_keep_slack} {
+            replace_cell $name ${base}_ASAP7_75t_SL
+            incr undone
+        } else {
+            incr swapped
+        }
+    }
+    set share [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}]
+    puts [format "eco: %d SLVT cells of %d take LVT (%d undone), SLVT share %.2f%%" \
+        $swapped $logic_cells $undone $share]
+    if {$share > $vt_share_goal} {
+        error [format "eco: SLVT share %.2f%% is over the goal of %g%%" $share $vt_share_goal]
+    }
+}
 
 foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 
