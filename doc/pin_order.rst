@@ -249,4 +249,4 @@ fast    326.3       309.7      348.5      184.4        321.7
 typical 370.8       354.6      393.9      206.7        365.7
 ======= =========== ========== ========== ============ =================
 
-From the layout of top run 21 (commit 9dffd2d): ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
+From the layout of top run 22 (commit 467535f): ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.

@@ -678,7 +678,7 @@ and M6 pairs across bank middles    11.1 / 16.4    22.1 / 20.0    top run 11 (to
 completed after placement           12.0 / 12.7    10.6 / 9.7     top run 13, whole run
 and the east edge's VSS strap        11.2 / 10.3    10.6 / 9.7     top run 14, whole run
 same grid, texture-walk workload    17.2 / 14.6    under those    top run 20, whole run
-M5 every 5.4 um, both nets at the   under those    10.9 / 9.95    top run 21, whole run
+M5 every 5.4 um, both nets at the   under those    10.9 / 9.95    top runs 21, 22
 spine's edges
 =================================== ============== ============== ==============
 

@@ -89,3 +89,11 @@ early runs and the assertions' reset wait.
   of both levels. The bank's mutants were 28 of 30 there too. Both routed levels repeated
   run 20 exactly: the ECO DEF files of the bank and the top are equal byte for byte to
   those of the main build.
+
+* Commit 467535f, run 22 (the bench's steps for the freed-way retry and the held fill
+  return, and the top ECO that takes six hold buffers out of the l2_req_data outputs and
+  gives 4,073 SLVT cells their LVT twins): ``bash .ci/run`` in a fresh clone with an empty
+  HOME (``env -i``) exited 0 in 1,442 s (24 minutes), beside the bank's whole sign-off for
+  its first 12 minutes. Both routed levels repeated the main build byte for byte (ECO
+  DEF files equal). The top's equivalence proof passed on the ECO netlist, and the
+  scan shift passed through all 37 chains of the top; the bank's mutants were 28 of 30.

@@ -137,3 +137,5 @@ survivors are 7 (a clock gate's test enable at 1, runs/mutants.rst), 23 and 98:
   before the fill's last read; a lookup of the old block in that cycle would miss. The
   bench has no test aimed at that cycle, and none was written here; the survivor is
   listed as a weakness of the bench.
+  A later step of ``replacement`` catches it, and the top's control survivor 93 of the
+  same run (runs/bench-retry-steps.rst).

@@ -114,3 +114,9 @@ grid-trial-21,texture_cache,422ef76,eco,3.0,0.0,11.7,5254,0,12411.4,52.1,top-clo
 bank-21,texture_bank,33f9563,eco,11.8,0.0,11.1,2535,0,3673.4,68.5,l2-request-order.rst,L2 request order with an AND-OR mask; floorplan 62.98%; whole sign-off SIGNOFF PASS (setup +14.5 ps / hold +10.7 ps; 57.28 mW; 4.69 / 4.78 mV; mutants 28 of 30 and 19 of 20); target check utilization 67.6%
 top-closure-21,texture_cache,9dffd2d,eco,0.8,0.0,11.5,1812,0,12470.0,52.1,top-closure.rst,the grid of 422ef76 on the bank of run 21; overflow at global route; 81375 cells; two repeaters resized by name; signoff --only slack +5.0 ps / +4.1 ps (before the resize -0.017 ps at one endpoint)
 top-signoff-21,texture_cache,9dffd2d,signoff,5.0,0.0,4.1,1812,0,,,top-closure.rst,the top's whole sign-off on run 21: SIGNOFF FAIL only on the stale pending row texture_cache:ir (drop 10.9 / 9.95 mV passes); 545.72 mW; 28 checks pass; flat timing func slow setup -14.4 ps at 3 l2_req_data outputs; top target check fails SLVT share 37.00%
+bench-7,texture_cache,ccc0f88,bench,,,,,,,,bench-retry-steps.rst,two steps at the end of replacement (freed way beside a new miss; waiting miss behind a held fill return); each fails on its mutant in all 8 banks; top mutants 30 of 30 and 20 of 20 (93 caught); bank 28 of 30 and 20 of 20 (98 caught)
+top-closure-22,texture_cache,467535f,eco,0.8,0.0,11.5,1812,0,12469.5,52.1,top-closure.rst,run 21's routed top with six hold buffers taken out of l2_req_data outputs and 4073 SLVT cells given LVT twins; 81369 cells; SLVT share 32.00%; signoff --only slack +5.1 ps / +4.1 ps
+flat-22,all,467535f,flat,2.9,0.0,4.1,,,,,top-closure.rst,make flat-timing on the top's timing run of run 22 and the bank's whole run of run 21; met in both modes at both corners; worst setup a hub register to bank 0's station
+bank-signoff-22,texture_bank,467535f,signoff,14.5,0.0,10.7,2535,0,3605.8,,bench-retry-steps.rst,the bank's whole sign-off with the new bench steps on run 21's layout: SIGNOFF PASS (28 checks); 57.28 mW; drop 4.78 mV; mutants 28 of 30 and 20 of 20 (survivors 7 and 23)
+ci-trial-15,all,467535f,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1442 s; both routed levels repeated the main build byte for byte; top equivalence and 37-chain scan shift pass on the run-22 ECO netlist
+top-signoff-22,texture_cache,467535f,signoff,5.1,0.0,4.1,1812,0,11993.6,,top-closure.rst,the top's whole sign-off on run 22: SIGNOFF PASS (29 checks); 545.26 mW; drop 10.9 / 9.95 mV; mutants 30 of 30 and 20 of 20; flat timing met (func slow setup +2.9 ps; fast hold +4.1 ps); target check 26 of 26 (SLVT 32.00%); IR split passes

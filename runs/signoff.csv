@@ -21,16 +21,16 @@ texture_cache,bench_lines_per_cycle,3.315
 texture_cache,bench_lines_per_cycle_footprint,2.289
 texture_cache,bench_lines_per_cycle_random,2.778
 texture_cache,bench_max_hit_latency,11
-texture_cache,cell_area_um2,11994.1
+texture_cache,cell_area_um2,11993.6
 texture_cache,core_area_um2,242802
 texture_cache,die_area_um2,244135
 texture_cache,excepted_endpoints,360
 texture_cache,exceptions,16
-texture_cache,hold_slack_ns,0.0041
+texture_cache,hold_slack_ns,0.004101
 texture_cache,max_delays_ns,0.69
 texture_cache,period_ns,0.69
-texture_cache,power_mw,545.718
-texture_cache,setup_slack_ns,0.005041
+texture_cache,power_mw,545.261
+texture_cache,setup_slack_ns,0.005056
 texture_cache,synth_cells,37985
 texture_cache,timed_endpoints,64630
-texture_cache,wire_length_um,2.7119e+06
+texture_cache,wire_length_um,2.71191e+06
