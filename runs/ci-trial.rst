@@ -97,3 +97,7 @@ early runs and the assertions' reset wait.
   its first 12 minutes. Both routed levels repeated the main build byte for byte (ECO
   DEF files equal). The top's equivalence proof passed on the ECO netlist, and the
   scan shift passed through all 37 chains of the top; the bank's mutants were 28 of 30.
+
+* Commit ff0fc94, the records of run 22 on top of 467535f: ``bash .ci/run`` in a fresh
+  clone with an empty HOME (``env -i``) exited 0 in 1,756 s (29 minutes), alone on the
+  machine. The routed top's ECO DEF equals the main build's byte for byte.

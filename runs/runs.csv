@@ -120,3 +120,4 @@ flat-22,all,467535f,flat,2.9,0.0,4.1,,,,,top-closure.rst,make flat-timing on the
 bank-signoff-22,texture_bank,467535f,signoff,14.5,0.0,10.7,2535,0,3605.8,,bench-retry-steps.rst,the bank's whole sign-off with the new bench steps on run 21's layout: SIGNOFF PASS (28 checks); 57.28 mW; drop 4.78 mV; mutants 28 of 30 and 20 of 20 (survivors 7 and 23)
 ci-trial-15,all,467535f,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1442 s; both routed levels repeated the main build byte for byte; top equivalence and 37-chain scan shift pass on the run-22 ECO netlist
 top-signoff-22,texture_cache,467535f,signoff,5.1,0.0,4.1,1812,0,11993.6,,top-closure.rst,the top's whole sign-off on run 22: SIGNOFF PASS (29 checks); 545.26 mW; drop 10.9 / 9.95 mV; mutants 30 of 30 and 20 of 20; flat timing met (func slow setup +2.9 ps; fast hold +4.1 ps); target check 26 of 26 (SLVT 32.00%); IR split passes
+ci-trial-16,all,ff0fc94,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1756 s; the routed top repeated run 22 byte for byte

@@ -57,7 +57,7 @@ committed files; no single ``make -k signoff`` from a clean checkout was run on 
 commit.
 
 The last CI run of the README's test command that passed in a clean clone is that of
-commit 467535f, in 24 minutes (runs/ci-trial.rst).
+commit ff0fc94, the records of run 22, in 29 minutes (runs/ci-trial.rst).
 
 What is not closed: both levels are routed past the global router's overflow check (bank
 2,535 tracks after its ECO, 2,431 at global route; top 1,812 at global route, against the
