@@ -217,7 +217,11 @@ blocks a cycle. The credit loop runs from a return leaving the L2 to its
 credit arriving back there, over two flights of at most 16 cycles. The
 cache holds a return at most 8 cycles while its bank takes blocks, so the
 loop is then at most 40 cycles. A return queued behind others for the same
-bank waits for them. Sixteen credits sustain 16 / 40 = 0.4 blocks a cycle.
+bank waits for them. A landing block takes the lowest free place of the
+return buffer, so here too a place says nothing of age. A place is ready
+to send only when no older block of its bank is held, which one bit for
+each ordered pair of places (240 in all) records when the block lands, and
+the ready places are served round robin. Sixteen credits sustain 16 / 40 = 0.4 blocks a cycle.
 Eight would sustain only 0.2.
 
 Throughput

@@ -1517,6 +1517,7 @@ module texture_cache_tb;
       report_error(cycle, "starve: too little L2 back-pressure to judge");
     grant_order();
     request_order();
+    return_order();
     check_counters();
   endtask
 
@@ -1610,6 +1611,132 @@ module texture_cache_tb;
     l2_ready_percent = 100;
     l2_credit_delay = 0;
     l2_jitter = 0;
+  endtask
+
+  // L2 RETURN ORDER
+  // Every SM misses on new blocks of banks RETURN_X and RETURN_Y only, and the L2 holds
+  // each request until the step answers the oldest it holds of the bank named. It answers
+  // Y, then X two cycles later, then Y, X and X again in three consecutive cycles while
+  // both banks are still busy, and from then on one request at each l2_rsp_credit, Y and
+  // X in turn, for RETURN_TRAFFIC cycles. Each bank's new return then lands beside older
+  // ones of its bank in the return buffer, and must leave after them. So every block
+  // answered must reach its SM within RETURN_LIMIT cycles of its arrival at the port, the
+  // L2's round trip.
+  localparam logic [33:0] RETURN_BASE = 34'h1_1000_0000;
+  localparam int RETURN_X = 5;
+  localparam int RETURN_Y = 2;
+  localparam int RETURN_BLOCKS = 200;
+  localparam int RETURN_LIMIT = 150;
+  localparam int RETURN_TRAFFIC = 1000;
+  localparam int RETURN_FLIGHT = 1;
+
+  function automatic int oldest_held(int bank);
+    foreach (u_l2.held[i])
+      if (u_l2.held[i].tag[6:4] == 3'(bank) && l2_hold.exists(u_l2.held[i].key))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int held_of(int bank);
+    int total;
+    total = 0;
+    foreach (u_l2.held[i])
+      if (u_l2.held[i].tag[6:4] == 3'(bank))
+        total++;
+    return total;
+  endfunction
+
+  function automatic void answer_oldest(int bank, ref block_key_t answered [logic [6:0]]);
+    int i;
+    i = oldest_held(bank);
+    if (i < 0)
+      return;
+    answered[u_l2.held[i].tag] = u_l2.held[i].key;
+    l2_hold.delete(u_l2.held[i].key);
+  endfunction
+
+  task automatic return_order();
+    block_key_t all_blocks [$];
+    block_key_t key;
+    block_key_t answered [logic [6:0]];
+    longint landed [block_key_t];
+    longint delivered [block_key_t];
+    int order [5];
+    int waited;
+    int turn;
+    int late;
+    longint longest;
+    block_key_t longest_key;
+
+    l2_flight = RETURN_FLIGHT;
+    repeat (4) @(posedge clk);
+    u_scoreboard.logging = 1;
+    u_scoreboard.return_log.delete();
+    u_scoreboard.fetch_log.delete();
+    for (int n = 0; n < RETURN_BLOCKS; n++)
+      for (int b = 0; b < 2; b++) begin
+        key = key_of(FMT_BC1, RETURN_BASE + 34'(512 * (n / 64)) + 34'(index_of(n % 64, b ? RETURN_X : RETURN_Y)));
+        l2_hold[key] = 1;
+        all_blocks.push_back(key);
+        push_key((n + b) % SMS, key);
+      end
+    waited = 0;
+    while ((held_of(RETURN_X) < 8 || held_of(RETURN_Y) < 8) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (held_of(RETURN_X) < 8 || held_of(RETURN_Y) < 8)
+      report_error(cycle, $sformatf("return order: the L2 holds %0d requests of bank %0d and %0d of bank %0d after 1000 cycles, expected 8 of each",
+                                    held_of(RETURN_X), RETURN_X, held_of(RETURN_Y), RETURN_Y));
+
+    // Y, X, then Y, X and X in consecutive cycles, then one answer at each credit
+    order = '{RETURN_Y, RETURN_X, RETURN_Y, RETURN_X, RETURN_X};
+    turn = 0;
+    for (int i = 0; i < 5 + RETURN_TRAFFIC; i++) begin
+      if (i < 5) begin
+        answer_oldest(order[i], answered);
+        if (i == 0)
+          @(posedge clk);
+      end else if (l2_rsp_credit) begin
+        answer_oldest(turn ? RETURN_X : RETURN_Y, answered);
+        turn = 1 - turn;
+      end
+      @(posedge clk);
+      if (l2_rsp_valid && answered.exists(l2_rsp_tag) && !landed.exists(answered[l2_rsp_tag]))
+        landed[answered[l2_rsp_tag]] = cycle;
+    end
+
+    for (int k = 0; k < SMS; k++)
+      l1_stream[k].delete();
+    foreach (all_blocks[i])
+      l2_hold.delete(all_blocks[i]);
+    wait_drained("return order", 20000);
+    l2_flight = 16;
+
+    foreach (u_scoreboard.return_log[r])
+      if (!u_scoreboard.return_log[r].hit && landed.exists(u_scoreboard.return_log[r].key))
+        delivered[u_scoreboard.return_log[r].key] = u_scoreboard.return_log[r].first_beat;
+    longest = -1;
+    late = 0;
+    foreach (landed[k]) begin
+      if (!delivered.exists(k)) begin
+        report_error(cycle, $sformatf("return order: %s reached the port and never its SM", key_text(k)));
+        continue;
+      end
+      if (delivered[k] - landed[k] > longest) begin
+        longest = delivered[k] - landed[k];
+        longest_key = k;
+      end
+      if (delivered[k] - landed[k] > RETURN_LIMIT)
+        late++;
+    end
+    $display("return order: banks %0d and %0d, %0d blocks answered, the longest from the port to its SM %0d cycles (%s), %0d over %0d cycles",
+             RETURN_X, RETURN_Y, landed.size(), longest, key_text(longest_key), late, RETURN_LIMIT);
+    if (landed.size() < 100)
+      report_error(cycle, $sformatf("return order: %0d blocks answered, too few to judge", landed.size()));
+    if (late != 0)
+      report_error(cycle, $sformatf("return order: %0d blocks reached their SM more than %0d cycles after their return, %s after %0d",
+                                    late, RETURN_LIMIT, key_text(longest_key), longest));
   endtask
 
   // L2 GRANT ORDER

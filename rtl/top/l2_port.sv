@@ -184,10 +184,46 @@ module l2_port (
     end
   end
 
+  // RETURN ORDER
+
+  // ahead[e][o] is set when a block lands in place e while place o holds an
+  // older block of the same bank, and cleared when place o is written again.
+  // It counts only while o is full. Each row is loaded whole at its own
+  // landing, so the bits need no reset.
+  logic [7:0]              land_bank;
+  logic [RETURN_DEPTH-1:0] same_bank;
+  logic                    ahead [RETURN_DEPTH][RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0] blocked;
+
+  assign land_bank = 8'(1) << land_tag_q[6:4];
+
+  for (genvar o = 0; o < RETURN_DEPTH; o++) begin : g_same_bank
+    assign same_bank[o] = return_full_q[o] && (return_bank[o] & land_bank) != 8'd0;
+  end
+
+  for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_ahead_row
+    for (genvar o = 0; o < RETURN_DEPTH; o++) begin : g_ahead_bit
+      if (o == e) begin : g_self
+        assign ahead[e][o] = 1'b0;
+      end else begin : g_other
+        logic ahead_q;
+
+        always_ff @(posedge clk) begin
+          if (return_write[e]) ahead_q <= same_bank[o];
+          else if (return_write[o]) ahead_q <= 1'b0;
+        end
+
+        assign ahead[e][o] = ahead_q;
+      end
+    end
+  end
+
   // DISPATCH
 
   // A bank station holds one block, so a bank is busy from the choice of a
-  // block until its credit is back. Places are served round robin. The choice
+  // block until its credit is back. Only the oldest block of each bank is
+  // ready, so a bank takes its blocks in the order in which they landed, and
+  // the ready places are served round robin. The choice
   // is registered and the block is read out of its place one cycle later, so
   // that the round robin and the 16:1 data mux take a cycle each. The place is
   // freed at the choice: a block landing there in the next cycle is written at
@@ -199,8 +235,16 @@ module l2_port (
   logic                    send;
   logic [3:0]              send_place;
 
+  always_comb begin
+    for (int e = 0; e < RETURN_DEPTH; e++) begin
+      blocked[e] = 1'b0;
+      for (int o = 0; o < RETURN_DEPTH; o++)
+        blocked[e] |= ahead[e][o] & return_full_q[o];
+    end
+  end
+
   for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_ready
-    assign ready_to_send[e] = return_full_q[e] && (return_bank[e] & bank_busy_q) == 8'd0;
+    assign ready_to_send[e] = return_full_q[e] && (return_bank[e] & bank_busy_q) == 8'd0 && !blocked[e];
   end
 
   always_comb begin
