@@ -40,30 +40,6 @@ set end_hold_margin 12
 set free_ports {scan_en}
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 
-# Sign-off read the path from bank 4's station to the hub's L2 request buffer 0.017 ps short
-# on top run 21 (g_bank[4].u_station.l2req_out_payload_q[36] to
-# u_hub.g_l2req_buffer[4].g_place[1].payload_q[36]), and its twin into g_place[0] 2.4 ps
-# over: two BUFx2 repeaters among the six on that wire drive 13 and 16 fF at 57 and 73 ps
-# of slew. They take BUFx4f.
-set resize_cells {
-    load_slew1905 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    load_slew1908 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-}
-
-# Flat timing takes a port's reference register at its early clock arrival for setup, where
-# sign-off takes the late one. On top run 21 it read six l2_req_data outputs at -14.4 to
-# +8.8 ps, where sign-off read +34.9 ps and more (runs/top-closure.rst, Run 21).
-# Each goes through a hold buffer that flat timing's hold at the fast corner does not need
-# (33 to 39 ps with it, 10 to 15 ps of which are the buffer's), so those buffers come out.
-set remove_cells {
-    hold215554 BUFx4_ASAP7_75t_L
-    hold215606 BUFx4_ASAP7_75t_L
-    hold215755 BUFx2_ASAP7_75t_L
-    hold215765 BUFx2_ASAP7_75t_L
-    hold213562 BUFx2_ASAP7_75t_L
-    hold213531 BUFx2_ASAP7_75t_L
-}
-
 # Repair on the denser grid of run 21 left 37.0% of the top's cells SLVT, against at most 35%,
 # 43% of them slew repeaters. The share is brought to 32% from the cells with the most
 # setup slack, each keeping 60 ps.
