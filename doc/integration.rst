@@ -92,26 +92,25 @@ block: 20 ``VDD`` straps with their left edges at x = 19.94 + 50n um and 20
 each net on every 50 um column, over its own strap. The chip must connect
 every strap.
 
-The whole sign-off run of top run 22 (``signoff run --record`` on commit 467535f) drew
-778.9 mA on each rail at the typical corner (0.70 V, 545.3 mW)
-with the bench's workload activity (the texture walk), each bank counted at the 57.28 mW
+The whole sign-off run of top run 23 (``signoff run --record`` on commit 8582e23) drew
+780.5 mA on each rail at the typical corner (0.70 V, 546.3 mW)
+with the bench's workload activity (the texture walk), each bank counted at the 57.30 mW
 of the bank's own sign-off run in the same build. The figure is an estimate, because the
 SRAM power comes from typical-only views, and it leaves out glitch power, since the
-activity comes from a simulation without cell delays. Top run 21, before its ECO gave 4,073
-SLVT cells their LVT twins, read 545.7 mW.
+activity comes from a simulation without cell delays.
 
 The current of each strap is the sum over the M8 to M9 vias under it of the same run's
 segment currents (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), as
 ``scripts/strap_currents.py`` adds them, with the bank columns read from the routed DEF.
-The 20 straps of each rail carry 778.9 mA together, which is the rail's whole current at
+The 20 straps of each rail carry 780.5 mA together, which is the rail's whole current at
 0.70 V.
 
 ====== ========== ========== ===================== ============== ============== ===========
 rail   total      mean per   largest (mA)          straps over    straps over    east strap
        (mA)       strap (mA)                       the banks (mA) the hub (mA)   (mA)
 ====== ========== ========== ===================== ============== ============== ===========
-VDD    778.9      38.9       61.2 (x = 219.94 um)  48.9 to 61.2   6.2 to 19.0    20.7
-VSS    778.9      38.9       60.2 (x = 227.94 um)  53.1 to 60.2   6.5 to 18.8    14.7
+VDD    780.5      39.0       60.9 (x = 219.94 um)  49.3 to 60.9   6.1 to 18.6    21.8
+VSS    780.5      39.0       59.9 (x = 927.94 um)  53.5 to 59.9   6.5 to 18.3    15.7
 ====== ========== ========== ===================== ============== ============== ===========
 
 Twelve straps of each rail lie over the bank columns, seven over the hub between bank
@@ -130,15 +129,15 @@ it.
 static drop (mV)         VDD           VSS           share   run
 ======================== ============= ============= ======= ==========================
 inside a bank            4.69          4.78          6.3     bank's whole sign-off run,
-                                                             commit 467535f
-top grid                 10.9          9.95          12.6    top run 22, whole sign-off,
-                                                             commit 467535f
+                                                             commit 8582e23
+top grid                 10.9          9.96          12.6    top run 23, whole sign-off,
+                                                             commit 8582e23
 bank and top grid        15.6          14.7          18.9    sum of the first two rows
 ======================== ============= ============= ======= ==========================
 
-The top grid's worst nodes on run 22 lie at the banks' supply pins, in the analysis's
-node voltages (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``): bank 7 on VDD (10.85 mV,
-at 890.5 / 82.1 um) and bank 0 on VSS (9.95 mV, at 76.1 / 164.6 um). On run 20, with M5
+The top grid's worst nodes on run 23 lie at the banks' supply pins, in the analysis's
+node voltages (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``): bank 7 on VDD (10.86 mV,
+at 890.5 / 82.1 um) and bank 0 on VSS (9.96 mV, at 76.1 / 164.6 um). On run 20, with M5
 every 10.8 um and one net's M6 strap missing at each edge of the spine, the top's own cells
 were the worst (17.2 mV on VDD at a clock leaf buffer in the hub, 14.6 mV on VSS at the
 spine's north edge). Every figure of this section rests on the SRAMs' typical-only power
@@ -153,8 +152,8 @@ east edge and reaches only the APB registers in the east region. The two
 clocks are asynchronous.
 
 The insertion delay of ``clk`` below comes from the hand-off views of top
-run 22 (``texture_cache_{corner}.latency``, ``make handoff`` on commit
-467535f; the tree is run 21's and the figures are unchanged), timed with extracted wires and no driver on the pin. The banks'
+run 23 (``texture_cache_{corner}.latency``, ``make handoff`` on commit
+8582e23), timed with extracted wires and no driver on the pin. The banks'
 registers are reached through their clk pins and the bank's own
 port-register latency at the same corner (``texture_bank_{corner}.latency``,
 201.7, 137.3 and 159.0 ps).
@@ -163,16 +162,16 @@ port-register latency at the same corner (``texture_bank_{corner}.latency``,
 corner   top registers (ps)    banks' clk     banks' registers
          mean, min to max      pins (ps)      (ps)
 ======== ===================== ============== ====================
-slow     458.2, 442.1 to 482.5 249.6          451.3
-fast     326.3, 309.7 to 348.5 184.4          321.7
-typical  370.8, 354.6 to 393.9 206.7          365.7
+slow     473.2, 459.2 to 489.8 259.0          460.7
+fast     334.9, 322.4 to 348.8 191.9          329.2
+typical  381.8, 369.0 to 396.1 214.9          373.9
 ======== ===================== ============== ====================
 
-The means are taken over the top's 14,192 ``clk`` registers and the eight
+The means are taken over the top's 14,432 ``clk`` registers and the eight
 banks' clk pins. The Liberty view of each corner gives the delay against the
 clock's input slew. With the block constraints' BUFx4 driver on ``clk``, the
-ECO stage of the same layout reports 476.1 ps (slow) and 334.1 ps (fast) at
-the top's registers. The figures hold for runs 21 and 22 only and must be taken
+ECO stage of the same layout reports 491.2 ps (slow) and 342.7 ps (fast) at
+the top's registers. The figures hold for run 23 only and must be taken
 again from any later layout.
 
 The clock crossings use two schemes. Control bits (the APB request, the

@@ -244,9 +244,9 @@ tree. The timing view of each corner gives the delay against the clock's input s
 ======= =========== ========== ========== ============ =================
 corner  top_mean_ps top_min_ps top_max_ps bank_pins_ps bank_registers_ps
 ======= =========== ========== ========== ============ =================
-slow    458.2       442.1      482.5      249.6        451.3
-fast    326.3       309.7      348.5      184.4        321.7
-typical 370.8       354.6      393.9      206.7        365.7
+slow    473.2       459.2      489.8      259.0        460.7
+fast    334.9       322.4      348.8      191.9        329.2
+typical 381.8       369.0      396.1      214.9        373.9
 ======= =========== ========== ========== ============ =================
 
-From the layout of top run 22 (commit 467535f): ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.
+From the layout of top run 23 (commit 8582e23): ``texture_cache_fast.latency``, ``texture_cache_slow.latency``, ``texture_cache_typical.latency``.

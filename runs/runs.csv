@@ -121,3 +121,10 @@ bank-signoff-22,texture_bank,467535f,signoff,14.5,0.0,10.7,2535,0,3605.8,,bench-
 ci-trial-15,all,467535f,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1442 s; both routed levels repeated the main build byte for byte; top equivalence and 37-chain scan shift pass on the run-22 ECO netlist
 top-signoff-22,texture_cache,467535f,signoff,5.1,0.0,4.1,1812,0,11993.6,,top-closure.rst,the top's whole sign-off on run 22: SIGNOFF PASS (29 checks); 545.26 mW; drop 10.9 / 9.95 mV; mutants 30 of 30 and 20 of 20; flat timing met (func slow setup +2.9 ps; fast hold +4.1 ps); target check 26 of 26 (SLVT 32.00%); IR split passes
 ci-trial-16,all,ff0fc94,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1756 s; the routed top repeated run 22 byte for byte
+bench-8,texture_cache,7c10eb9,bench,,,,,,,,l2-return-order.rst,return-order step at the end of starve: fails on the RTL of 9cca7a6 (a block held 1060 cycles after its return) and passes with the mend (80 cycles) on bench seeds 1 to 3; workload on seeds 1 to 12 in the simulator mean 3.285 (3.283 before)
+top-gr-23,texture_cache,8582e23,global_route,-70.0,-2027.7,-12.6,1999,,12403.4,52.1,top-closure.rst,run 23: the L2 port's return order (240 age bits); 38583 cells and 14411 registers from synthesis; 79724 cells
+top-route-23,texture_cache,8582e23,route,-69.1,-1294.7,-8.7,1999,0,12403.4,52.1,top-closure.rst,run 23 after detailed routing; overflow is the global route's
+top-closure-23,texture_cache,8582e23,eco,2.4,0.0,9.1,3359,0,12587.5,52.1,top-closure.rst,run 23's routed ECO without named cell lists; 82136 cells; 1496 SLVT cells given LVT twins (14 undone) to a share of 32.00%; overflow is the ECO's incremental route guides
+bank-signoff-23,texture_bank,8582e23,signoff,14.5,0.0,10.7,2535,0,3605.8,,l2-return-order.rst,the bank's whole sign-off with the return-order step on run 21's layout: SIGNOFF PASS (28 checks); 57.30 mW; drop 4.69 / 4.78 mV; mutants 28 of 30 and 20 of 20 (survivors 7 and 23)
+top-signoff-23,texture_cache,8582e23,signoff,1.4,0.0,4.2,1999,0,12112.0,,top-closure.rst,the top's whole sign-off on run 23: SIGNOFF PASS (29 checks); 546.32 mW; drop 10.9 / 9.96 mV; mutants 30 of 30 and 20 of 20; target check 26 of 26 (SLVT 32.00%); IR split passes
+flat-23,all,8582e23,flat,1.5,0.0,4.2,,,,,top-closure.rst,make flat-timing on the whole sign-off outputs of run 23 (top) and the bank's run 23 (layout of run 21); met in both modes at both corners; worst setup a hub register to bank 7's station

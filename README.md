@@ -12,40 +12,40 @@ bank.
 
 ![routed top level](doc/images/texture_cache_routed.png)
 
-The picture is the routed top level of run 22 (commit 467535f), with the layers above M5
+The picture is the routed top level of run 23 (commit 8582e23), with the layers above M5
 left out: the eight bank placements (north row R0, south row MX) around the spine, the
 crossbar hub between bank columns 1 and 2 with the SM stations above and below it, and the
 east region at the right.
 
-**Status: run 22, SIGNOFF PASS at both levels in their whole runs, with flat timing met; the routing overflow of both levels and the bank's utilization stay listed.** Run 22 lays out the RTL of commit 33f9563 (a bank's L2
-requests sent oldest first, on top of the mends of commit 7b342e4: waiting misses served in
-the order of their allocation, the core registers' read data kept through a core reset,
-the APB assertions stopped at the port's reset) with the bank on its frozen 143.424 x 99.36
-um outline and the top grid of commit 422ef76 (M5 every 5.4 um for each net, both nets'
-M6 straps at each edge of the spine). Its placement and routing are those of run 21; the
-top's ECO (commit 467535f) resizes two repeaters and takes six hold buffers out of the
-``l2_req_data`` outputs by name, and gives 4,073 SLVT cells with setup slack their LVT twins
-(runs/top-closure.rst, Run 22). The bench has new steps for the freed-way retry and the held
-fill return (commit ccc0f88, runs/bench-retry-steps.rst):
+**Status: run 23, SIGNOFF PASS at both levels in their whole runs, with flat timing met; the routing overflow of both levels and the bank's utilization stay listed.** Run 23 lays out the RTL of
+commit 7c10eb9, in which the L2 port sends each bank's returns in the order in which they
+landed (runs/l2-return-order.rst), on top of the RTL of runs 21 and 22. The bank's RTL is
+unchanged, so its layout is run 21's, on its frozen 143.424 x 99.36 um outline. The top is
+synthesized, placed and routed again on the grid of commit 422ef76 (M5 every 5.4 um for
+each net, both nets' M6 straps at each edge of the spine). Its ECO names no cell now (the
+lists of run 21 are in runs/trials/top-run21-eco-lists.patch), and gives 1,496 SLVT cells
+with setup slack their LVT twins (runs/top-closure.rst, Run 23). The starve test has a new
+return-order step:
 
 - the bank gives SIGNOFF PASS in its whole run (28 checks; setup +14.5 ps, hold +10.7 ps,
-  57.28 mW, static drop 4.69 mV on VDD and 4.78 mV on VSS; mutants 28 of 30 and 20 of 20)
+  57.30 mW, static drop 4.69 mV on VDD and 4.78 mV on VSS; mutants 28 of 30 and 20 of 20)
   and meets its die-area goal of 14,251 um2. Its synthesized cells and macros take 62.98%
   of the outline, 2.7 um2 under the floorplan's 63% stop;
 - the bank's routed layout takes 67.6% of its outline in cells and macros, 0.6 points
   over the 63% within 4 points of the target check, and is listed in signoff/pending;
-- the top gives SIGNOFF PASS in its whole run (29 checks; setup +5.1 ps, hold
-  +4.1 ps, 545.3 mW, static drop 10.9 mV on VDD and 9.95 mV on VSS against 14 mV;
+- the top gives SIGNOFF PASS in its whole run (29 checks; setup +1.4 ps, hold
+  +4.2 ps, 546.3 mW, static drop 10.9 mV on VDD and 9.96 mV on VSS against 14 mV;
   mutants 30 of 30 and 20 of 20);
 - flat timing across both levels on these sign-off outputs (``make flat-timing``) meets
-  both modes at both corners: func slow setup +2.9 ps, func fast hold +4.1 ps, every
-  path between top and banks at +52.1 ps setup and +8.3 ps hold or more;
-- the bench's workload run measures 3.315 lines a cycle with every hit at 11 cycles. The
+  both modes at both corners: func slow setup +1.5 ps, func fast hold +4.2 ps, every
+  path between top and banks at +53.7 ps setup and +6.7 ps hold or more;
+- the bench's workload run measures 3.317 lines a cycle with every hit at 11 cycles, and
+  3.242 to 3.334 on bench seeds 1 to 12 in the simulator (runs/l2-return-order.rst). The
   walk leaves out each SM's newest two spans, which its L1 still holds, as the slot model
   always did; with them included the bench gave 2.949 to 3.218 on four seeds on the RTL of
   run 20 (runs/bench-throughput.rst);
 - the own checks pass and catch their planted faults: the top's target check
-  (26 items, SLVT share 32.00% of cells against at most 35%), the IR split (15.59 / 14.73 mV
+  (26 items, SLVT share 32.00% of cells against at most 35%), the IR split (15.59 / 14.74 mV
   of bank and top grid against 18.9 mV), and, in the CI trial of the same commit whose
   layouts equal these byte for byte, the model and decoder checks, the function checks of
   both levels, the fill-register proofs, the four-state reset runs, the scan shift through
@@ -60,10 +60,10 @@ The last CI run of the README's test command that passed in a clean clone is tha
 commit ff0fc94, the records of run 22, in 29 minutes (runs/ci-trial.rst).
 
 What is not closed: both levels are routed past the global router's overflow check (bank
-2,535 tracks after its ECO, 2,431 at global route; top 1,812 at global route, against the
+2,535 tracks after its ECO, 2,431 at global route; top 1,999 at global route, against the
 derated 75% capacity), with 0 router violations; the bank's utilization (67.6%) and the
-2.7 um2 left under its floorplan's 63% stop; the thin top margins at sign-off (+5.1 ps
-setup, +4.1 ps hold) and in flat timing (+2.9 ps setup). The overflow and the utilization
+2.7 um2 left under its floorplan's 63% stop; the thin top margins at sign-off (+1.4 ps
+setup, +4.2 ps hold) and in flat timing (+1.5 ps setup). The overflow and the utilization
 are listed in signoff/pending with their causes. The bank's mutant survivors 7 and 23 have no test (runs/mutants.rst,
 runs/l2-request-order.rst). The pin order is issued to the SM, L2 and clock owners for
 agreement and is not yet accepted.
@@ -76,18 +76,18 @@ top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both close
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lines per cycle, texture walk | at least 3.2 | 3.315 in the sign-off's workload run (mean of six walks); on the RTL of run 20, 3.310, and twelve seeds from reset 3.155 to 3.420, median 3.282 | bench `workload` on the texture walk of the throughput note, in the whole sign-off of both levels of run 22 (commit 467535f); the twelve seeds in the simulator on commit 5cd32ef (runs/bench-throughput.rst) |
+| lines per cycle, texture walk | at least 3.2 | 3.317 in the sign-off's workload run (mean of six walks); bench seeds 1 to 12 from reset 3.242 to 3.334, mean 3.285 (3.232 to 3.325 before the return-order mend) | bench `workload` on the texture walk of the throughput note, in the whole sign-off of both levels of run 23 (commit 8582e23); the twelve seeds in the simulator on commit 7c10eb9 (runs/l2-return-order.rst) |
 | largest hit latency | at most 14 cycles | 11 | same runs |
-| bench, mutants | every run passes; 85% of mutants | 16 of 16 bench items at the top, 15 of 15 at the bank; mutants pass, top 30 of 30 and 20 of 20 caught, bank 28 of 30 (survivors 7 and 23) and 20 of 20 (runs/bench-retry-steps.rst) | whole sign-off of both levels of run 22, commit 467535f |
-| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +10.7 ps at sign-off (SIGNOFF PASS); +11.8 ps and +11.1 ps in the flow | bank's whole sign-off of run 22 (layout of run 21), commit 467535f |
-| core clock, top | as above | setup +5.1 ps, hold +4.1 ps at sign-off (SIGNOFF PASS); flow +0.8 ps and +11.5 ps | top's whole sign-off of run 22, commit 467535f |
-| flat timing | closes across both levels | met: setup +2.9 ps (func, slow), hold +28.2 / +4.1 ps (slow / fast); top to banks +52.1 ps setup and +8.3 ps hold, banks to top +175.2 ps and +15.9 ps | `make flat-timing` on the run-22 whole sign-off outputs of both levels |
-| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 2,535 tracks (bank, after its ECO; 2,431 at global route) and 1,812 (top, at global route), listed | ECO and global route stages of runs 21 and 22 |
-| partition utilization | 63% within 4 points | 67.6% routed (3,606 um2 of cells and 6,031 um2 of macros), listed | own target check on run 22 (layout of run 21), commit 467535f |
-| bank outline | at most 14,251 um2, fixed at RTL freeze | 143.424 x 99.36 um; synthesized cells and macros 62.98% of it | bank's whole sign-off of run 22 and floorplan of run 21 |
-| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS); top grid 10.9 mV (VDD) and 9.95 mV (VSS), in all 15.6 and 14.7 mV | whole sign-off of both levels on run 22 and the own IR split, commit 467535f |
-| electrical, top | within Liberty limits | met (13 of 13 items) | top's whole sign-off of run 22, commit 467535f |
-| Vt mix | SLVT at most 35% of cells | top 32.00% (26,038 of 81,369), bank 27.19% (6,854 of 25,211) | own target checks on run 22, commit 467535f |
+| bench, mutants | every run passes; 85% of mutants | 16 of 16 bench items at the top, 15 of 15 at the bank; mutants pass, top 30 of 30 and 20 of 20 caught, bank 28 of 30 (survivors 7 and 23) and 20 of 20 | whole sign-off of both levels of run 23, commit 8582e23 |
+| core clock, bank | 690 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +10.7 ps at sign-off (SIGNOFF PASS); +11.8 ps and +11.1 ps in the flow | bank's whole sign-off of run 23 (layout of run 21), commit 8582e23 |
+| core clock, top | as above | setup +1.4 ps, hold +4.2 ps at sign-off (SIGNOFF PASS); flow +2.4 ps and +9.1 ps | top's whole sign-off of run 23, commit 8582e23 |
+| flat timing | closes across both levels | met: setup +1.5 ps (func, slow), hold +23.8 / +4.2 ps (slow / fast); top to banks +53.7 ps setup and +6.7 ps hold, banks to top +162.9 ps and +23.2 ps | `make flat-timing` on the run-23 whole sign-off outputs of both levels |
+| routing | no violation, no overflow | 0 router violations at both levels; derated overflow 2,535 tracks (bank, after its ECO; 2,431 at global route) and 1,999 (top, at global route), listed | ECO and global route stages of runs 21 (bank) and 23 (top) |
+| partition utilization | 63% within 4 points | 67.6% routed (3,606 um2 of cells and 6,031 um2 of macros), listed | own target check on run 23 (bank layout of run 21), commit 8582e23 |
+| bank outline | at most 14,251 um2, fixed at RTL freeze | 143.424 x 99.36 um; synthesized cells and macros 62.98% of it | bank's whole sign-off of run 23 and floorplan of run 21 |
+| static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS); top grid 10.9 mV (VDD) and 9.96 mV (VSS), in all 15.6 and 14.7 mV | whole sign-off of both levels on run 23 and the own IR split, commit 8582e23 |
+| electrical, top | within Liberty limits | met (13 of 13 items) | top's whole sign-off of run 23, commit 8582e23 |
+| Vt mix | SLVT at most 35% of cells | top 32.00% (26,283 of 82,136), bank 27.19% (6,854 of 25,211) | own target checks on run 23, commit 8582e23 |
 | equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels with their planted faults (top: 37 chains; bank: 4 chains) | CI trial of commit 467535f, whose routed layouts equal run 22's |
 
 ## Hand-off
@@ -141,5 +141,7 @@ tools/trials/top-eco-all-gains.patch and tools/trials/top-eco-area-30.patch on c
 7b342e4 (runs/top-closure.rst, Run 20). runs/trials/top-run20-resize.patch holds the
 top ECO's list of four repeaters resized by name for the layout of run 20, as it stood in
 flow/top/eco.tcl from commit e1a48a6 until commit 422ef76 took it out; it applies on
-commits 422ef76 to 33f9563. The lists now in flow/top/eco.tcl (two repeaters resized, six hold buffers taken out) hold
-for the routed layout of run 21 (commits 9dffd2d and 467535f) and stop the stage on any other.
+commits 422ef76 to 33f9563. runs/trials/top-run21-eco-lists.patch puts back the top ECO's
+lists for the routed layout of run 21 (two repeaters resized, six hold buffers taken out),
+which flow/top/eco.tcl held from commit 9dffd2d to commit 9cca7a6; it applies on commit
+8582e23, and the stage stops on any layout but run 21's.
