@@ -101,3 +101,10 @@ early runs and the assertions' reset wait.
 * Commit ff0fc94, the records of run 22 on top of 467535f: ``bash .ci/run`` in a fresh
   clone with an empty HOME (``env -i``) exited 0 in 1,756 s (29 minutes), alone on the
   machine. The routed top's ECO DEF equals the main build's byte for byte.
+
+* Commit 6038177, run 23 (the L2 port's return order of 7c10eb9, the top ECO without named
+  cells of 8582e23, and the records): ``bash .ci/run`` in a fresh clone with an empty HOME
+  (``env -i``) exited 0 in 1,353 s (23 minutes), alone on the machine. Both routed levels
+  repeated the main build byte for byte (ECO DEF files equal). The top's equivalence proof
+  passed on the ECO netlist, the scan shift passed through all 37 chains of the top, and
+  the bank's mutants were 28 of 30.

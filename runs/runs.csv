@@ -128,3 +128,4 @@ top-closure-23,texture_cache,8582e23,eco,2.4,0.0,9.1,3359,0,12587.5,52.1,top-clo
 bank-signoff-23,texture_bank,8582e23,signoff,14.5,0.0,10.7,2535,0,3605.8,,l2-return-order.rst,the bank's whole sign-off with the return-order step on run 21's layout: SIGNOFF PASS (28 checks); 57.30 mW; drop 4.69 / 4.78 mV; mutants 28 of 30 and 20 of 20 (survivors 7 and 23)
 top-signoff-23,texture_cache,8582e23,signoff,1.4,0.0,4.2,1999,0,12112.0,,top-closure.rst,the top's whole sign-off on run 23: SIGNOFF PASS (29 checks); 546.32 mW; drop 10.9 / 9.96 mV; mutants 30 of 30 and 20 of 20; target check 26 of 26 (SLVT 32.00%); IR split passes
 flat-23,all,8582e23,flat,1.5,0.0,4.2,,,,,top-closure.rst,make flat-timing on the whole sign-off outputs of run 23 (top) and the bank's run 23 (layout of run 21); met in both modes at both corners; worst setup a hub register to bank 7's station
+ci-trial-17,all,6038177,ci,,,,,,,,ci-trial.rst,bash .ci/run in a clean clone with an empty HOME: exit 0 in 1353 s; both routed levels repeated run 23 byte for byte; top equivalence and 37-chain scan shift pass

@@ -57,7 +57,7 @@ committed files; no single ``make -k signoff`` from a clean checkout was run on 
 commit.
 
 The last CI run of the README's test command that passed in a clean clone is that of
-commit ff0fc94, the records of run 22, in 29 minutes (runs/ci-trial.rst).
+commit 6038177, the records of run 23, in 23 minutes (runs/ci-trial.rst).
 
 What is not closed: both levels are routed past the global router's overflow check (bank
 2,535 tracks after its ECO, 2,431 at global route; top 1,999 at global route, against the
@@ -88,7 +88,7 @@ top gave SIGNOFF OPEN on hold at one bank pin and on the static drop, both close
 | static IR drop | 6.3 mV bank, 12.6 mV top grid, 18.9 mV in all, at 0.63 V | bank 4.69 mV (VDD) and 4.78 mV (VSS); top grid 10.9 mV (VDD) and 9.96 mV (VSS), in all 15.6 and 14.7 mV | whole sign-off of both levels on run 23 and the own IR split, commit 8582e23 |
 | electrical, top | within Liberty limits | met (13 of 13 items) | top's whole sign-off of run 23, commit 8582e23 |
 | Vt mix | SLVT at most 35% of cells | top 32.00% (26,283 of 82,136), bank 27.19% (6,854 of 25,211) | own target checks on run 23, commit 8582e23 |
-| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels with their planted faults (top: 37 chains; bank: 4 chains) | CI trial of commit 467535f, whose routed layouts equal run 22's |
+| equivalence, scan, reset | proved; every chain; no unknown control output | pass at both levels with their planted faults (top: 37 chains; bank: 4 chains) | CI trial of commit 6038177, whose routed layouts equal run 23's |
 
 ## Hand-off
 
